@@ -38,7 +38,7 @@ against = "pin"
 
 # TX: data against the forwarded tx_fclk at the lane edge, within +-60 ps
 [[timing.port]]
-name = ["tx_data*", "tx_valid*"]
+name = ["tx_data*", "tx_valid*", "tx_flush*"]
 modes = ["func"]
 output_ns = [0.06, -0.06]
 against = "pin"
@@ -47,3 +47,7 @@ against = "pin"
 [[goal]]
 figure = "bench_rx_words_per_kcycle"   # FIGURE rx_words_per_kcycle: words compared per lane per 1000 rx_clk cycles
 min = 1000
+
+[[goal]]
+figure = "die_area_um2"                # 127.44 x 95.58 um outline: the frozen RTL's cells at 62% utilization
+max = 12181

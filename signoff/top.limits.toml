@@ -42,7 +42,7 @@ against = "pin"
 
 # TX: data against the forwarded tx_fclk at the lane edge, within +-60 ps
 [[timing.port]]
-name = ["tx_data*", "tx_valid*"]
+name = ["tx_data*", "tx_valid*", "tx_flush*"]
 modes = ["func"]
 output_ns = [0.06, -0.06]
 against = "pin"
@@ -62,3 +62,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_stop_cycles"       # FIGURE stop_cycles: core cycles from a failing word's FIFO exit to the generator's halt
 max = 7
+
+[[goal]]
+figure = "die_area_um2"                # 1,116 x 230 um die: the lane row with its channels, SRAMs and top logic above
+max = 256680

@@ -321,12 +321,18 @@ check-flow-case:
 # ---------------------------------------------------------------- sign-off of every level
 # Both levels from their sources to GDS, then sign-off and the project's own
 # checks. Every step runs, and the target fails if any of them fails.
+# Sign-off's own jobs don't change the layouts, which stay at NUM_THREADS.
+# It runs with address randomization off, as in CI (see the README).
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN   = setarch $$(uname -m) -R signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
 signoff:
 	$(MAKE) flow LEVEL=lane
 	$(MAKE) flow LEVEL=top
 	@status=0; \
-	signoff run signoff/lane.toml -j $(NUM_THREADS) || status=1; \
-	signoff run signoff/top.toml -j $(NUM_THREADS) || status=1; \
+	$(SIGNOFF_RUN) signoff/lane.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/top.toml || status=1; \
 	for level in lane top; do \
 	  $(MAKE) check-flow LEVEL=$$level CHECK_STAGE=finish || status=1; \
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \

@@ -506,7 +506,10 @@ the late arrivals. The limits are those of the specification: 640 ps of
 and 60 ps over the top's own registers, 380 ps of PHY clock insertion and
 channels of 12 um at most. The SS functional session also writes the PHY
 pin order, ``doc/top_phy_pins.csv``, one line per port of the south edge
-from west to east with the lane pin that it serves.
+from west to east with its slice (PHY or CA), lane, signal, bit, layer and
+position. It fails if a lane's port does not lie straight under the lane
+pin that it serves, or if a port of the south edge serves neither a lane
+nor the CA slice.
 
 11. Status
 ==========

@@ -225,25 +225,34 @@ for {set index 1} {$index < [llength $boxes]} {incr index} {
 }
 
 # ---------------------------------------------------------------- PHY pin order
-# Every port on the south edge, west to east, with the lane pin that it
-# reaches through its buffer
+# Every port on the south edge, west to east. A PHY port is traced through
+# its buffer to the lane pin that it serves, which it must lie straight
+# under. The CA slice ports are traced to no lane and form their own group.
 if {$pin_file ne ""} {
+  set channel_pins {DQ0 DQ1 DQ2 DQ3 DQ4 DQ5 DQ6 DQ7 DQ8 DQ9 DQ10 DQ11 DQ12 DQ13 DQ14 DQ15
+                    DBI0 DBI1 EDC0 EDC1}
+  set offset_limit 0.001
   set rows {}
+  set lane_ports 0
+  set ca_ports 0
+  set other_ports {}
+  set offset_max 0.0
   foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     if {[$box yMin] > 0} {
       continue
     }
+    set port [$bterm getName]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    set lane_pin "-"
-    set lane_name "-"
+
+    # Lane pin on the port's net or one cell further
+    set lane_iterm ""
     set net [$bterm getNet]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "pce_lane"} {
-        set lane_pin [[$iterm getMTerm] getName]
-        set lane_name [$inst getName]
+        set lane_iterm $iterm
       } elseif {[[$inst getMaster] isBlock] == 0} {
         foreach other [$inst getITerms] {
           set other_net [$other getNet]
@@ -252,26 +261,76 @@ if {$pin_file ne ""} {
           }
           foreach far [$other_net getITerms] {
             if {[[[$far getInst] getMaster] getName] eq "pce_lane"} {
-              set lane_pin [[$far getMTerm] getName]
-              set lane_name [[$far getInst] getName]
+              set lane_iterm $far
             }
           }
         }
       }
     }
-    lappend rows [list $x [$bterm getName] [string tolower [$bterm getIoType]] $lane_name $lane_pin $layer]
+
+    if {$lane_iterm ne ""} {
+      set slice phy
+      set lane [lsearch -exact $lanes [[$lane_iterm getInst] getName]]
+      set name [[$lane_iterm getMTerm] getName]
+      lassign [$lane_iterm getAvgXY] found pin_x
+      set offset [expr {$found ? abs($pin_x - $x) / double($dbu) : Inf}]
+      set offset_max [expr {max($offset_max, $offset)}]
+      incr lane_ports
+    } elseif {[string match ca_* $port]} {
+      set slice ca
+      set lane -
+      set name $port
+      incr ca_ports
+    } else {
+      lappend other_ports $port
+      continue
+    }
+
+    set signal $name
+    set bit -
+    regexp {^(.+)\[([0-9]+)\]$} $name -> signal bit
+    set channel_pin -
+    set ui -
+    if {$signal in {rx_data tx_data}} {
+      set channel_pin [lindex $channel_pins [expr {$bit / 16}]]
+      set ui [expr {$bit % 16}]
+    }
+    lappend rows [list $x $slice $lane $signal $bit $channel_pin $ui \
+      [string tolower [$bterm getIoType]] $port $layer]
   }
+
+  set die [$block getDieArea]
+  set lane_master [[$block findInst [lindex $lanes 0]] getMaster]
   set pins [open $pin_file w]
-  puts $pins "order,port,direction,lane,lane_pin,layer,x_um"
+  puts $pins "# [string repeat = 76]"
+  puts $pins "# [file tail $pin_file]  PHY and CA slice pin order of the top"
+  puts $pins "# [string repeat = 76]"
+  puts $pins "# Written by scripts/top_layout_report.tcl (make top-report LEVEL=top) from the routed top,"
+  puts $pins [format "# die %.3f by %.3f um, lanes %.3f by %.3f um. Do not edit." \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+    [expr {[$lane_master getWidth] / double($dbu)}] [expr {[$lane_master getHeight] / double($dbu)}]]
+  puts $pins "order,slice,lane,signal,bit,channel_pin,ui,direction,port,layer,x_um"
   set order 0
   foreach row [lsort -integer -index 0 $rows] {
-    lassign $row x port direction lane_name lane_pin layer
-    puts $pins [join [list $order $port $direction $lane_name $lane_pin $layer [format %.3f [expr {$x / double($dbu)}]]] ,]
+    lassign $row x slice lane signal bit channel_pin ui direction port layer
+    puts $pins [join [list $order $slice $lane $signal $bit $channel_pin $ui $direction $port $layer \
+      [format %.3f [expr {$x / double($dbu)}]]] ,]
     incr order
   }
   close $pins
+
   puts $out ""
-  puts $out "PHY pin order: $order ports on the south edge written to $pin_file"
+  puts $out "PHY pin order, $order ports on the south edge written to $pin_file"
+  puts $out ""
+  puts $out [format "%-28s %10s %16s %10s  %s" ports count "offset um" "limit um" verdict]
+  puts $out [format "%-28s %10d %16.3f %10.3f  %s" "lane ports under lane pins" $lane_ports \
+    $offset_max $offset_limit [verdict [expr {$lane_ports > 0 && $offset_max <= $offset_limit}]]]
+  puts $out [format "%-28s %10d %16s %10s  %s" "CA slice ports" $ca_ports - - -]
+  puts $out [format "%-28s %10d %16s %10s  %s" "ports of neither" [llength $other_ports] - - \
+    [verdict [expr {[llength $other_ports] == 0}]]]
+  if {[llength $other_ports]} {
+    puts $out "  such as [lrange $other_ports 0 4]"
+  }
 }
 
 puts $out ""

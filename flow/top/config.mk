@@ -106,13 +106,16 @@ top-report:
 	  done; \
 	done; exit $$status
 
-# The faulty case must make the report fail; this target fails if it passes.
+# The faulty case must make the report fail on both the channel and the
+# moved lane's ports; this target fails if it passes. Its pin order goes to
+# the build folder.
 top-report-case:
 	@test -f $(REPORT_DB) || { echo "$(REPORT_DB) is missing"; exit 1; }
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@rm -f $(BUILD)/reports/layout_ss_func.rpt
-	@if $(call layout_report_run,ss,func,,tests/cases/top_layout_faults.tcl,$(EXTRA_LIBS_SS)); then \
+	@if $(call layout_report_run,ss,func,$(BUILD)/reports/phy_pins_case.csv,tests/cases/top_layout_faults.tcl,$(EXTRA_LIBS_SS)); then \
 	  echo "the layout report passed a faulty layout"; exit 1; \
-	elif grep FAIL $(BUILD)/reports/layout_ss_func.rpt; then \
+	elif grep -E "^u_lane3 u_lane4 .*FAIL" $(BUILD)/reports/layout_ss_func.rpt && \
+	     grep -E "^lane ports under lane pins .*FAIL" $(BUILD)/reports/layout_ss_func.rpt; then \
 	  echo "the layout report failed the faulty layout, as it must"; \
-	else echo "the layout report did not run on the faulty layout"; exit 1; fi
+	else echo "the layout report did not fail the moved lane's channel and ports"; exit 1; fi

@@ -141,11 +141,11 @@ Ports                                                Edge   Position            
 ===================================================  =====  =======================================  ==========
 ``rx_*``, ``tx_*``, ``clk_wd``, ``phy_*`` of lane N  south  under the lane pin that each one serves  lane pin's
 ``ca_*``                                             south  channel between lanes 3 and 4            M5
-``clk_core``                                         north  centre (540.5 um)                        M5
-``tl_in_*``, ``core_rst_n``                          north  480.5 to 539.5 um                        M5
-``tl_out_*``                                         north  541.5 to 600.5 um                        M5
+``clk_core``                                         north  centre (558.0 um)                        M5
+``tl_in_*``, ``core_rst_n``                          north  498.0 to 557.0 um                        M5
+``tl_out_*``                                         north  559.0 to 618.0 um                        M5
 ``scan_in`` and ``scan_out`` bits 8N to 8N+7         north  over lane N                              M5
-``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  602.5 to 612.5 um                        M5
+``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  620.0 to 630.0 um                        M5
 ===================================================  =====  =======================================  ==========
 
 Every port has a buffer, as the sign-off port check requires. Each PHY port

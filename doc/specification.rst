@@ -428,6 +428,9 @@ pins, so it always matches the layout. The RX and TX pins lie along the
 lane's south edge with ``rx_clk`` and ``clk_wd`` at its middle, and the
 capture and launch flops sit in a strip behind them in the same order.
 
+What the chip must provide and what it receives, for both copies of the
+engine, is given in *Kiwano-PCE integration*.
+
 8. References
 =============
 

@@ -171,5 +171,5 @@ verdict, and it is not otherwise worked round.
 | `tools/` | tool bindings, the synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `scripts/` | the project's own checks |
-| `doc/` | specification, interface, floorplans, constraints, design review |
+| `doc/` | specification, interface, floorplans, constraints, integration, design review |
 | `runs/` | run table and records |

@@ -141,11 +141,11 @@ Ports                                                Edge   Position            
 ===================================================  =====  =======================================  ==========
 ``rx_*``, ``tx_*``, ``clk_wd``, ``phy_*`` of lane N  south  under the lane pin that each one serves  lane pin's
 ``ca_*``                                             south  channel between lanes 3 and 4            M5
-``clk_core``                                         north  centre (540.5 um)                        M5
-``tl_in_*``, ``core_rst_n``                          north  480.5 to 539.5 um                        M5
-``tl_out_*``                                         north  541.5 to 600.5 um                        M5
+``clk_core``                                         north  centre (558.0 um)                        M5
+``tl_in_*``, ``core_rst_n``                          north  498.0 to 557.0 um                        M5
+``tl_out_*``                                         north  559.0 to 618.0 um                        M5
 ``scan_in`` and ``scan_out`` bits 8N to 8N+7         north  over lane N                              M5
-``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  602.5 to 612.5 um                        M5
+``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  620.0 to 630.0 um                        M5
 ===================================================  =====  =======================================  ==========
 
 Every port has a buffer, as the sign-off port check requires. Each PHY port
@@ -506,7 +506,10 @@ the late arrivals. The limits are those of the specification: 640 ps of
 and 60 ps over the top's own registers, 380 ps of PHY clock insertion and
 channels of 12 um at most. The SS functional session also writes the PHY
 pin order, ``doc/top_phy_pins.csv``, one line per port of the south edge
-from west to east with the lane pin that it serves.
+from west to east with its slice (PHY or CA), lane, signal, bit, layer and
+position. It fails if a lane's port does not lie straight under the lane
+pin that it serves, or if a port of the south edge serves neither a lane
+nor the CA slice.
 
 11. Status
 ==========

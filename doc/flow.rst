@@ -200,10 +200,10 @@ typical and fast corners. Each corner is written in a session of its own,
 because with several corners loaded a view takes the slow corner's
 clock-to-output and hides hold misses at the top. The SDC files are read
 from copies without their ``set_driving_cell`` lines, since the model
-would count the clock port's driver into every arc. The session extracts
-the lane's wires but does not hand them to the timer, so the views are
-timed with pin loads alone, which makes the fast view's ``clk_core``
-insertion about 34 ps short (run top-013).
+would count the clock port's driver into every arc. The session reads
+the finish stage's SPEF of the same database, because the timer sees wires
+only through a SPEF. Without it the arcs left out the lane's wires, up to
+89 ps on the late arcs to ``up_data`` and ``scan_out`` (run top-015).
 
 The view carries both modes, so that the top can time the lane in shift
 mode from its ``scan_clk`` pin through the lane's own test clock muxes.
@@ -233,7 +233,8 @@ Insertion at ``scan_clk``              2            ``scan_clk`` pin
 =====================================  ===========  ========================
 
 The insertion from each clock pin to the lane's registers at a pin slew
-of 20 ps, in the views of run top-013 and so without wires, is given in
+of 20 ps, in the views of run top-013, written before the views read the
+lane's wires, is given in
 the following table (ps). The ``scan_clk`` pin reaches the registers of
 all three domains, so its range spans them.
 

@@ -167,11 +167,14 @@ registers. The following table gives them at ``BINS_PER_PIN`` = 1.
 =====  ==========  ======  =============================================
 Chain  Clock       Flops   Notes
 =====  ==========  ======  =============================================
-0-5    clk_core    1,493   six slabs of equal count from west to east
-6      rx_clk      1,627   the 321 falling-edge capture flops first
+0-5    clk_core    1,562   six slabs from west to east, chains 2 and 5
+                           one flop longer (1,563)
+6      rx_clk      1,632   the 321 falling-edge capture flops first
 7      clk_wd      345     TX launch flops and the TX FIFO's read side
 =====  ==========  ======  =============================================
 
-ASAP7 scan flops have only QN, so every hop inverts. All eight chains have
-an odd length and give out the complement of what was shifted in. No chain
-ends on a synchronizer's first stage.
+ASAP7 scan flops have only QN, so every hop inverts. A chain of odd length
+(2, 5 and 7) gives out the complement of what was shifted in, and one of
+even length the same values. The flow writes each chain's length, head
+and tail to ``reports/scan_chains.rpt``. No chain ends on a synchronizer's
+first stage.

@@ -116,7 +116,15 @@ estimate_parasitics -placement
 # lane's TX launch flops shift on its short clk_wd branch, and a lane whose
 # scan_clk pin came 30 ps before the others' (lane 4 in top-014) missed
 # output hold at its TX ports in shift mode by 9.6 ps at FF.
+#
+# A lane's outputs in shift mode are sampled against the top's reference
+# register. Read with the register's late arrival, as a hold check reads a
+# capture clock, the phy_dly outputs of lanes 1, 2, 6 and 7 missed hold by
+# up to 26.6 ps at FF (flat timing of top-015). The pins therefore trail
+# the target by 80 ps at SS, five buffers in all, which left 6.1 ps at FF
+# (top-016).
 set delay_cell BUFx2_ASAP7_75t_L
+set shift_hold_allowance 80.0
 set_case_analysis 1 [get_ports scan_mode]
 set lanes [get_cells -filter "ref_name == pce_lane" *]
 set lead 0.0
@@ -130,6 +138,7 @@ foreach lane $lanes {
   set name   [get_full_name $lane]
   set target [expr {max($target, [get_property [get_pins $name/clk_core] arrival_max_rise] + $lead)}]
 }
+set target [expr {$target + $shift_hold_allowance}]
 foreach lane $lanes {
   set name     [get_full_name $lane]
   set scan_pin [get_pins $name/scan_clk]

@@ -139,21 +139,41 @@ check-floorplan-case:
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/finish.odb ;
 
 # One timing view per corner, each in a session of its own, and the LEF
-# abstract from the slow session
-VIEW_CORNERS = slow typical fast
-VIEW_FILES   = $(BUILD)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
+# abstract from the slow session. The top's sign-off reads the lane's
+# typical view too. Each session reads the views of the level's macros at
+# its own corner, and a view of a level whose SRAMs have a typical model
+# only is marked as an estimate.
+VIEW_CORNERS_lane = slow typical fast
+VIEW_CORNERS_top  = slow fast
+VIEW_CORNERS      = $(VIEW_CORNERS_$(LEVEL))
+VIEW_FILES        = $(BUILD)/$(DESIGN_TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_LIBS_slow    = $(EXTRA_LIBS_SS)
+VIEW_LIBS_fast    = $(EXTRA_LIBS_FF)
+VIEW_TYPICAL_ONLY = $(basename $(notdir $(SRAM_LIBS)))
+
+# Every view carries the arc from clk_wd to tx_fclk, insertion at each clock
+# pin and setup and hold at each input. The test inputs are constant in both
+# modes and the resets have no hold check.
+VIEW_CHECKS = --arc clk_wd:tx_fclk --constant scan_en scan_mode --reset core_rst_n rx_rst_n tx_rst_n
 
 views: $(VIEW_FILES)
 
-$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/common/views.tcl $(SDC_FILES)
+$(BUILD)/$(DESIGN_TOP)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/common/views.tcl flow/$(LEVEL)/abstract.tcl \
+                              $(SDC_FILES) $(LEVEL_INPUTS)
 	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) DESIGN_TOP=$(DESIGN_TOP) VIEW_CORNER=$* NUM_THREADS=$(NUM_THREADS) \
+	VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_TYPICAL_ONLY="$(VIEW_TYPICAL_ONLY)" \
 	$(PNR_RUN) -log $(BUILD)/logs/views_$*.log flow/common/views.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(BUILD)/logs/views_$*.log; exit 1; }
-	@awk '/pin\(/ { inside = /pin\("tx_fclk"\)/ } inside && /related_pin : "clk_wd"/ { found = 1; exit } \
-	  END { exit !found }' $@ || { echo "$@ has no arc from clk_wd to tx_fclk"; exit 1; }
+	python3 scripts/check_views.py $@ $(VIEW_CHECKS) $(if $(and $(VIEW_TYPICAL_ONLY),$(filter-out typical,$*)),--estimate)
 
 $(BUILD)/$(DESIGN_TOP).lef: $(BUILD)/$(DESIGN_TOP)_slow.lib ;
 
+gds: $(BUILD)/final.gds
+
+ifneq ($(wildcard flow/$(LEVEL)/gds.py),)
+# The finish stage merges this level's GDS with its own script.
+$(BUILD)/final.gds: $(BUILD)/finish.odb ;
+else
 # GDS: the platform's cell layouts merged into the routed DEF by KLayout.
 # The technology file names its LEFs relative to the DEF's real folder,
 # since a DEF read from elsewhere loses its vias with only a warning, so
@@ -162,8 +182,6 @@ $(BUILD)/$(DESIGN_TOP).lef: $(BUILD)/$(DESIGN_TOP)_slow.lib ;
 CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CELL_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-
-gds: $(BUILD)/final.gds
 
 $(BUILD)/klayout.lyt: $(BUILD)/final.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -177,6 +195,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	@! grep -i "warning" $(BUILD)/logs/gds.log | grep -v "DEF UNITS does not match\|purpose 'BLK'" \
 	  || { echo "the GDS merge warned, see $(BUILD)/logs/gds.log"; exit 1; }
 	mv $(BUILD)/final.tmp.gds $@
+endif
 
 # ---------------------------------------------------------------- picture
 IMAGE_PNG ?= doc/images/$(LEVEL)_routed.png

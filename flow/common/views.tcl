@@ -27,7 +27,22 @@ foreach vt {LVT RVT SLVT} {
         read_liberty $lib_dir/asap7sc7p5t_$lib
     }
 }
+
+# ---------------------------------------------------------------- macros
+# Hardened blocks and SRAMs are timed from their own view of this corner.
+# A macro without a view would leave its paths out of the model unnoticed,
+# so the session stops instead.
+foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
+}
 read_db $build_dir/final.odb
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock] && [get_lib_cells -quiet */[$master getName]] eq ""} {
+            error "views: [$master getName] has no timing view at the $corner corner"
+        }
+    }
+}
 
 # ---------------------------------------------------------------- constraints
 # The view is written from copies of the level's SDC files without their
@@ -146,21 +161,28 @@ foreach line $func_lines {
     }
     incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
 }
+
+# ---------------------------------------------------------------- estimate
+# Macros with a typical model only are timed the same at every corner, so
+# the view of another corner is marked as an estimate in its comment.
+set typical_only $::env(VIEW_TYPICAL_ONLY)
+if {$typical_only ne "" && $corner ne "typical"} {
+    set note "Estimate: [join $typical_only {, }] inside are timed from typical models only"
+    set index [lsearch -regexp $merged {^\s*comment : "";}]
+    if {$index < 0} {
+        error "views: the model has no library comment to mark"
+    }
+    lset merged $index "  comment : \"$note\";"
+}
+
 set lib_file $build_dir/${top}_$corner.lib
 set out [open $lib_file w]
 puts -nonewline $out [join $merged \n]
 close $out
 
 # ---------------------------------------------------------------- abstract
-# The abstract is written once, from the slow session. The M6 blockage that
-# keeps the lane's own wiring out of the top's band is removed first, so that
-# the band stays open in the abstract.
+# The abstract is written once, from the slow session, by the level's own
+# script.
 if {$corner eq "slow"} {
-    set block [ord::get_db_block]
-    foreach obstruction [$block getObstructions] {
-        if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
-            odb::dbObstruction_destroy $obstruction
-        }
-    }
-    write_abstract_lef $build_dir/$top.lef
+    source flow/$level/abstract.tcl
 }

@@ -197,6 +197,8 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	mv $(BUILD)/final.tmp.gds $@
 endif
 
+include flow/common/handoff.mk
+
 # ---------------------------------------------------------------- picture
 IMAGE_PNG ?= doc/images/$(LEVEL)_routed.png
 

@@ -38,6 +38,10 @@ Command                                     Result
 ``make reset-sim LEVEL=lane``               four-state reset of the RTL, no unknown control
 ``make flat-timing LEVEL=top``              the top and its eight lanes timed flat
 ``make top-report LEVEL=top``               insertion, skew, channels and the PHY pin order
+``make views LEVEL=top``                    timing views and abstract of the routed top
+``make handoff``                            hand-off folders of both levels (section 9)
+``make handoff-check``                      every hand-off file present, not empty and as listed
+``make handoff-case LEVEL=lane``            the hand-off checks on faulty copies, which must fail
 ``make signoff``                            both levels to GDS, sign-off and every own check
 ==========================================  ================================================
 
@@ -193,17 +197,21 @@ stages and a work folder of its own. The tool layer is described in
 8. Timing views
 ===============
 
-The lane flow ends with its hand-off views, which ``make views`` writes
-from ``final.odb`` with ``flow/common/views.tcl``: the LEF abstract, from
-the slow session, and one Liberty timing view for each of the slow,
-typical and fast corners. Each corner is written in a session of its own,
-because with several corners loaded a view takes the slow corner's
-clock-to-output and hides hold misses at the top. The SDC files are read
-from copies without their ``set_driving_cell`` lines, since the model
-would count the clock port's driver into every arc. The session extracts
-the lane's wires but does not hand them to the timer, so the views are
-timed with pin loads alone, which makes the fast view's ``clk_core``
-insertion about 34 ps short (run top-013).
+Each level's timing views and LEF abstract are written by ``make views``
+from ``final.odb`` with ``flow/common/views.tcl``: a Liberty view for each
+of the slow, typical and fast corners at the lane, and for the slow and
+fast corners at the top. The lane flow ends with its views, which the top
+reads, and ``make handoff`` writes the top's. Each corner is written in a
+session of its own, because with several corners loaded a view takes the
+slow corner's clock-to-output and hides hold misses at the next level. The
+session reads the views of the level's macros at its own corner (at the
+top, the lane's view and the SRAM models), and it stops if a macro has
+none. The SDC files are read from copies without their
+``set_driving_cell`` lines, since the model would count the clock port's
+driver into every arc. The session reads the finish stage's SPEF of the
+same database, so the arcs include the level's wires. The views of run
+top-013, written without them, had the fast view's ``clk_core`` insertion
+about 34 ps short.
 
 The view carries both modes, so that the top can time the lane in shift
 mode from its ``scan_clk`` pin through the lane's own test clock muxes.
@@ -245,3 +253,97 @@ Pin           SS, min to max    FF, min to max
 ``rx_clk``    217.1 to 243.5    132.6 to 147.6
 ``scan_clk``  123.9 to 281.0    78.9 to 170.7
 ============  ================  ================
+
+The top's SRAMs have a typical model only, so the top's slow and fast views
+time them alike, and the library comment of each marks it as an estimate.
+Every view is checked as soon as it is written, by
+``scripts/check_views.py``, for the arc from ``clk_wd`` to each ``tx_fclk``
+pin, insertion at each clock input and setup and hold at every other input.
+``scan_en`` and ``scan_mode`` are constant in both modes and are exempt, and
+the resets, which have no hold relation, need a setup check only. A view
+that misses any of these is deleted and the target fails.
+
+The abstract is written in the slow session by ``flow/LEVEL/abstract.tcl``.
+The lane's grows and merges the shapes of each layer, after removing the M6
+blockage, so that the band kept for the top stays open. The top's blocks
+every layer up to M7 over the whole die. On M8 and M9, which carry the
+supply mesh alone, it blocks only the mesh's shapes, and the M9 straps are
+the supply pins, so the chip can route between the M8 straps and land its
+bumps on the M9 pins.
+
+9. Hand-off
+===========
+
+``make handoff HANDOFF_RUN_LANE=RUN HANDOFF_RUN_TOP=RUN`` collects both
+levels for chip integration in ``build/handoff/pce_lane/`` and
+``build/handoff/pce_top/``. Each variable names the sign-off run of that
+level's layout, a folder under ``SIGNOFF_RUNS`` (``build/signoff`` by
+default) whose ``report.json`` gives the verdict. The target first brings
+the routed database and the views up to date through the flow's own rules.
+Nothing that it writes is committed.
+
+The following table gives the files of each folder, where DESIGN is
+``pce_lane`` or ``pce_top``.
+
+========================================  ===================================================
+File                                      Content
+========================================  ===================================================
+``DESIGN.odb``, ``DESIGN.def``            routed database of the finish stage, and its DEF
+``DESIGN.gds``                            layout, the top's with the lanes' GDS merged in
+``DESIGN.lef``                            abstract
+``DESIGN_slow.lib``, ``DESIGN_fast.lib``  timing views at SS and FF
+``pce_lane_typical.lib``                  lane only, the timing view at TT
+``DESIGN.v``                              final gate netlist
+``DESIGN.spef``                           parasitics of the finish stage's extraction
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   constraints of each mode as sign-off reads them
+``lane_common.sdc``                       lane only, sourced by ``lane_func.sdc``
+``skew_ss.rpt``, ``skew_ff.rpt``          lane only, the report of ``make skew``
+``top_phy_pins.csv``                      top only, the PHY pin order of ``make top-report``
+``phy_skew_*.rpt``                        top only, the per-lane reports of ``make phy-skew``
+``manifest.txt``                          the manifest described below
+========================================  ===================================================
+
+Of the top's skew reports, ``phy_skew_ss.rpt`` and ``phy_skew_ff.rpt`` must
+exist, and any other ``phy_skew_*.rpt`` comes along. One SPEF serves every
+corner, because the platform's extraction rules hold a single model, and
+the target fails if they hold more. Every SDC sources sign-off's clock
+arrival helper (``/opt/signoff/sdc.tcl``), which is not handed off.
+
+The manifest gives the following:
+
+* the commit, and whether the tree was dirty,
+* the sign-off run, its verdict and every file that it read which has
+  changed since,
+* the estimate mark of each view and the files that each SDC sources,
+* the signal pins by side and layer, the share of each routing layer that
+  the abstract blocks, and the layout's blockages that it leaves open (the
+  lane's M6 band),
+* at the top, what the abstract leaves on M8 and M9, with the bump
+  positions cited from the top floorplan,
+* the cells of the GDS that come from another layout or have none (at the
+  top, the lanes are compared with the lane's GDS, and the SRAM cells are
+  empty because the platform's fakeram has no layout),
+* at the top, the PHY pin order, held port by port to the abstract's pins,
+* the first line and the pass and FAIL counts of each report,
+* the SHA-256 and size of every file.
+
+A missing file, report or sign-off report fails the target, but everything
+that exists is still collected and the manifest marks the folder as
+incomplete. ``make handoff-check``, with which ``make handoff`` ends, fails
+on a listed file that is missing, empty or changed since its checksum, on
+a file that the manifest does not list, and on any file of the level that
+the manifest lacks. ``make handoff-case`` (``LEVEL=lane`` or ``top``) must
+see both checks fail, on a copy of the slow view without the ``clk_wd``
+arcs of ``tx_fclk`` and the hold checks of one input, and on a copy of the
+folder with an empty GDS and no fast view.
+
+On the routed builds of both levels whose content keys match commit
+069cdd3, ``make handoff`` at commit da7f666 took 3 min 36 s with every view
+written anew, as after a fresh checkout, and 1 min 8 s with the views up
+to date. The five view sessions took about 2 min 30 s. The lane's LEF and
+three views were byte-identical to those written before the top's views
+were added. The run failed only because the top's ``phy_skew`` reports did
+not exist. The lane's manifest names signoff-lane-5 (OPEN), every file of
+which is unchanged. The top's names signoff-top-3 (FAIL), whose
+``final.def`` and ``final.gds`` differ from the build, which carries the
+slew buffers of the later ECO.

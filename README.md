@@ -103,7 +103,11 @@ and signoff-top-3 are in `runs/signoff.csv`, written by `signoff run
 --record`. The records beside them give the failing paths, the causes and
 the fixes. The latest layout pictures are `doc/images/lane_routed.png` and
 `doc/images/top_routed.png`, and `doc/top_phy_pins.csv` is the PHY pin
-order that `make top-report` writes from the routed top.
+order that `make top-report` writes from the routed top. `make handoff`
+collects each level's database, GDS, LEF, Liberty, netlist, SPEF and SDC
+with the pin order and skew reports into `build/handoff/`, each folder with
+a manifest of its commit, sign-off run and checksums (`doc/flow.rst`,
+section 9).
 
 ## RTL freeze
 

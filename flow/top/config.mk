@@ -116,3 +116,41 @@ top-report-case:
 	elif grep FAIL $(BUILD)/reports/layout_ss_func.rpt; then \
 	  echo "the layout report failed the faulty layout, as it must"; \
 	else echo "the layout report did not run on the faulty layout"; exit 1; fi
+
+# ---------------------------------------------------------------- PHY skew per lane
+# TX skew, RX spread and capture skew and the PHY clocks' insertion of every
+# lane, from the top's PHY pins on the flat netlists, each corner in its own
+# session. Both corners run before the target fails. ROUTED_NETLIST and
+# ROUTED_SPEF name another build's routed top, whose reports then land here.
+ROUTED_NETLIST ?= $(BUILD)/final.v
+ROUTED_SPEF    ?= $(BUILD)/final.spef
+
+define phy_skew_run
+PHY_TOP_NETLIST=$(ROUTED_NETLIST) PHY_TOP_SPEF=$(ROUTED_SPEF) \
+PHY_LANE_NETLIST=$(LANE_VIEWS)/final.v PHY_LANE_SPEF=$(LANE_VIEWS)/final.spef \
+PHY_CORNER=$(1) PHY_FAULTS=$(2) PHY_REPORT=$(BUILD)/reports/phy_skew_$(1).rpt NUM_THREADS=$(NUM_THREADS) \
+$(PNR_RUN) -log $(BUILD)/logs/phy_skew_$(1).log scripts/top_phy_skew.tcl > /dev/null 2>&1
+endef
+
+.PHONY: phy-skew phy-skew-case
+
+phy-skew:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; for corner in ss ff; do \
+	  rm -f $(BUILD)/reports/phy_skew_$$corner.rpt; \
+	  $(call phy_skew_run,$$corner,) || status=1; \
+	  cat $(BUILD)/reports/phy_skew_$$corner.rpt 2>/dev/null \
+	    || { tail -3 $(BUILD)/logs/phy_skew_$$corner.log; echo "no PHY skew report at $$corner"; status=1; }; \
+	done; exit $$status
+
+# Lane 3 without its parasitics and one slow RX bit of lane 6. Each must
+# fail its own line; this target fails if either passes.
+phy-skew-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -f $(BUILD)/reports/phy_skew_ss.rpt
+	@if $(call phy_skew_run,ss,tests/cases/phy_skew_faults.tcl); then \
+	  echo "the PHY skew report passed a faulty input"; exit 1; \
+	elif grep -E "^u_lane3 +parasitics .*FAIL$$" $(BUILD)/reports/phy_skew_ss.rpt \
+	  && grep -E "^u_lane6 +RX pin-to-flop .*FAIL$$" $(BUILD)/reports/phy_skew_ss.rpt; then \
+	  echo "the PHY skew report failed the faulty input, as it must"; \
+	else echo "the PHY skew report did not fail the faulty lanes' lines"; exit 1; fi

@@ -154,3 +154,25 @@ phy-skew-case:
 	  && grep -E "^u_lane6 +RX pin-to-flop .*FAIL$$" $(BUILD)/reports/phy_skew_ss.rpt; then \
 	  echo "the PHY skew report failed the faulty input, as it must"; \
 	else echo "the PHY skew report did not fail the faulty lanes' lines"; exit 1; fi
+
+# ---------------------------------------------------------------- Vt mix
+# SLVT share of the logic cells of the lane, of the top's own cells and of
+# the whole block
+VT_REPORT = $(BUILD)/reports/vt_mix.rpt
+
+.PHONY: vt-mix vt-mix-case
+
+vt-mix:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/vt_mix.py --top $(ROUTED_NETLIST) --lane $(LANE_VIEWS)/final.v --output $(VT_REPORT)
+
+# A lane with every logic cell on SLVT; this target fails if the check passes.
+vt-mix-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	@python3 tests/cases/vt_mix_faults.py --input $(LANE_VIEWS)/final.v --output $(BUILD)/cases/vt_mix_lane.v
+	@if python3 scripts/vt_mix.py --top $(ROUTED_NETLIST) --lane $(BUILD)/cases/vt_mix_lane.v \
+	    --output $(BUILD)/reports/vt_mix_case.rpt > /dev/null; then \
+	  echo "the Vt mix passed an all-SLVT lane"; exit 1; \
+	elif grep -E "^pce_lane .*FAIL$$" $(BUILD)/reports/vt_mix_case.rpt; then \
+	  echo "the Vt mix failed the all-SLVT lane, as it must"; \
+	else echo "the Vt mix did not fail the lane's line"; exit 1; fi

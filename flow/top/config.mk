@@ -176,3 +176,29 @@ vt-mix-case:
 	elif grep -E "^pce_lane .*FAIL$$" $(BUILD)/reports/vt_mix_case.rpt; then \
 	  echo "the Vt mix failed the all-SLVT lane, as it must"; \
 	else echo "the Vt mix did not fail the lane's line"; exit 1; fi
+
+# ---------------------------------------------------------------- static drop of both levels
+# The drops of a lane and of the top add, so each rail's sum is held to the
+# specification's 3 %. The runs are sign-off's output folders.
+SIGNOFF_RUNS ?= build/signoff
+IR_LANE_RUN  ?= lane
+IR_TOP_RUN   ?= top
+
+.PHONY: ir-drop ir-drop-case
+
+ir-drop:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/ir_drop_sum.py --lane $(SIGNOFF_RUNS)/$(IR_LANE_RUN)/report.json \
+	  --top $(SIGNOFF_RUNS)/$(IR_TOP_RUN)/report.json --output $(BUILD)/reports/ir_drop.rpt
+
+# A top VDD drop that takes the sum over 3 % and a missing VSS figure; this
+# target fails if either passes.
+ir-drop-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	@python3 tests/cases/ir_drop_faults.py --output $(BUILD)/cases/ir_drop
+	@if python3 scripts/ir_drop_sum.py --lane $(BUILD)/cases/ir_drop/lane.json --top $(BUILD)/cases/ir_drop/top.json \
+	    --output $(BUILD)/reports/ir_drop_case.rpt > /dev/null; then \
+	  echo "the drop sum passed a faulty report"; exit 1; \
+	elif grep -E "^VDD .*FAIL$$" $(BUILD)/reports/ir_drop_case.rpt && grep -E "^VSS .*FAIL" $(BUILD)/reports/ir_drop_case.rpt; then \
+	  echo "the drop sum failed the faulty report, as it must"; \
+	else echo "the drop sum did not fail both rails"; exit 1; fi

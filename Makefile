@@ -336,6 +336,9 @@ signoff:
 	$(MAKE) skew LEVEL=lane || status=1; \
 	$(MAKE) flat-timing LEVEL=top || status=1; \
 	$(MAKE) top-report LEVEL=top || status=1; \
+	$(MAKE) phy-skew LEVEL=top || status=1; \
+	$(MAKE) vt-mix LEVEL=top || status=1; \
+	$(MAKE) ir-drop LEVEL=top || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- integration

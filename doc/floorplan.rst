@@ -508,7 +508,53 @@ channels of 12 um at most. The SS functional session also writes the PHY
 pin order, ``doc/top_phy_pins.csv``, one line per port of the south edge
 from west to east with the lane pin that it serves.
 
-11. Status
+11. Per-lane PHY report
+=======================
+
+The per-lane PHY report (``make phy-skew LEVEL=top``) judges the TX and RX
+targets of every lane at the die's PHY pins, through the port buffers and
+the top's wires, where the lane's own skew report stops at the lane pins.
+It links the two levels' routed netlists as flat timing does, reads the
+top's SPEF and the lane's SPEF under each lane copy, and times the
+functional constraints at SS and at FF, one corner per session. A single
+corner is loaded because the latency of ``tx_fclk_N``, a generated clock
+timed as data, mixes corners when several are loaded. The derates of the
+constraints are taken off, since skew and insertion are physical figures.
+A driver with a load but no parasitics fails the lane copy that holds it.
+
+The figures are given in the following table. Each is one line per lane
+in ``reports/phy_skew_CORNER.rpt``.
+
+===================  ===================================================  ==========
+Figure               Measured                                             Limit (ps)
+===================  ===================================================  ==========
+TX skew              early and late arrival of every ``tx_data_N``,        +-60
+                     ``tx_valid[N]`` and ``tx_flush[N]`` port, less the
+                     ``tx_fclk[N]`` fall at its port
+RX pin-to-flop       spread of the delay from each ``rx_data_N`` and       under 60
+                     ``rx_valid[N]`` port to the D pin of its capture
+                     flop, which must be the pin's only endpoint
+RX capture skew      spread of the ``rx_clk[N]`` arrival at the lane's     60
+                     falling-edge ``rx_clk`` registers
+Insertion            latest arrival from the ``rx_clk[N]`` and             380
+                     ``clk_wd[N]`` die pins at the lane's registers
+===================  ===================================================  ==========
+
+The ``tx_fclk`` fall is the edge that leaves with the data, as the lane
+timing constraints derive in their section 3. In the faulty case lane 3 is
+read without its parasitics and the port buffer of ``rx_data_6[37]`` is
+set to 150 ps, and each of the two lanes must fail its own line.
+
+Two more checks cover targets of the whole block. ``make vt-mix
+LEVEL=top`` gives the SLVT share of the logic cells of the lane, of the
+top's own cells and of the block with its eight lanes, against 35%. Fill,
+decap and tap cells are not counted. ``make ir-drop LEVEL=top`` adds the
+static drop of the lane's and the top's sign-off runs for each rail and
+holds the sum to 3%, which section 7 shares out as 1% and 2%. Their faulty
+cases are a lane with every logic cell on SLVT, and a top run with too
+much drop on VDD and no figure for VSS.
+
+12. Status
 ==========
 
 On the 127.44 by 95.58 um lane and the lane's views written with its

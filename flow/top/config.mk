@@ -128,8 +128,8 @@ ROUTED_SPEF    ?= $(BUILD)/final.spef
 define phy_skew_run
 PHY_TOP_NETLIST=$(ROUTED_NETLIST) PHY_TOP_SPEF=$(ROUTED_SPEF) \
 PHY_LANE_NETLIST=$(LANE_VIEWS)/final.v PHY_LANE_SPEF=$(LANE_VIEWS)/final.spef \
-PHY_CORNER=$(1) PHY_FAULTS=$(2) PHY_REPORT=$(BUILD)/reports/phy_skew_$(1).rpt NUM_THREADS=$(NUM_THREADS) \
-$(PNR_RUN) -log $(BUILD)/logs/phy_skew_$(1).log scripts/top_phy_skew.tcl > /dev/null 2>&1
+PHY_CORNER=$(1) PHY_FAULTS=$(2) PHY_REPORT=$(BUILD)/reports/$(3).rpt NUM_THREADS=$(NUM_THREADS) \
+$(PNR_RUN) -log $(BUILD)/logs/$(3).log scripts/top_phy_skew.tcl > /dev/null 2>&1
 endef
 
 .PHONY: phy-skew phy-skew-case
@@ -138,7 +138,7 @@ phy-skew:
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	@status=0; for corner in ss ff; do \
 	  rm -f $(BUILD)/reports/phy_skew_$$corner.rpt; \
-	  $(call phy_skew_run,$$corner,) || status=1; \
+	  $(call phy_skew_run,$$corner,,phy_skew_$$corner) || status=1; \
 	  cat $(BUILD)/reports/phy_skew_$$corner.rpt 2>/dev/null \
 	    || { tail -3 $(BUILD)/logs/phy_skew_$$corner.log; echo "no PHY skew report at $$corner"; status=1; }; \
 	done; exit $$status
@@ -147,11 +147,11 @@ phy-skew:
 # fail its own line; this target fails if either passes.
 phy-skew-case:
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	@rm -f $(BUILD)/reports/phy_skew_ss.rpt
-	@if $(call phy_skew_run,ss,tests/cases/phy_skew_faults.tcl); then \
+	@rm -f $(BUILD)/reports/phy_skew_case.rpt
+	@if $(call phy_skew_run,ss,tests/cases/phy_skew_faults.tcl,phy_skew_case); then \
 	  echo "the PHY skew report passed a faulty input"; exit 1; \
-	elif grep -E "^u_lane3 +parasitics .*FAIL$$" $(BUILD)/reports/phy_skew_ss.rpt \
-	  && grep -E "^u_lane6 +RX pin-to-flop .*FAIL$$" $(BUILD)/reports/phy_skew_ss.rpt; then \
+	elif grep -E "^u_lane3 +parasitics .*FAIL$$" $(BUILD)/reports/phy_skew_case.rpt \
+	  && grep -E "^u_lane6 +RX pin-to-flop .*FAIL$$" $(BUILD)/reports/phy_skew_case.rpt; then \
 	  echo "the PHY skew report failed the faulty input, as it must"; \
 	else echo "the PHY skew report did not fail the faulty lanes' lines"; exit 1; fi
 

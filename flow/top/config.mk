@@ -119,3 +119,89 @@ top-report-case:
 	     grep -E "^lane ports under lane pins .*FAIL" $(BUILD)/reports/layout_ss_func.rpt; then \
 	  echo "the layout report failed the faulty layout, as it must"; \
 	else echo "the layout report did not fail the moved lane's channel and ports"; exit 1; fi
+
+# ---------------------------------------------------------------- PHY skew per lane
+# TX skew, RX spread and capture skew and the PHY clocks' insertion of every
+# lane, from the top's PHY pins on the flat netlists, each corner in its own
+# session. Both corners run before the target fails. ROUTED_NETLIST and
+# ROUTED_SPEF name another build's routed top, whose reports then land here.
+ROUTED_NETLIST ?= $(BUILD)/final.v
+ROUTED_SPEF    ?= $(BUILD)/final.spef
+
+define phy_skew_run
+PHY_TOP_NETLIST=$(ROUTED_NETLIST) PHY_TOP_SPEF=$(ROUTED_SPEF) \
+PHY_LANE_NETLIST=$(LANE_VIEWS)/final.v PHY_LANE_SPEF=$(LANE_VIEWS)/final.spef \
+PHY_CORNER=$(1) PHY_FAULTS=$(2) PHY_REPORT=$(BUILD)/reports/$(3).rpt NUM_THREADS=$(NUM_THREADS) \
+$(PNR_RUN) -log $(BUILD)/logs/$(3).log scripts/top_phy_skew.tcl > /dev/null 2>&1
+endef
+
+.PHONY: phy-skew phy-skew-case
+
+phy-skew:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@status=0; for corner in ss ff; do \
+	  rm -f $(BUILD)/reports/phy_skew_$$corner.rpt; \
+	  $(call phy_skew_run,$$corner,,phy_skew_$$corner) || status=1; \
+	  cat $(BUILD)/reports/phy_skew_$$corner.rpt 2>/dev/null \
+	    || { tail -3 $(BUILD)/logs/phy_skew_$$corner.log; echo "no PHY skew report at $$corner"; status=1; }; \
+	done; exit $$status
+
+# Lane 3 without its parasitics and one slow RX bit of lane 6. Each must
+# fail its own line; this target fails if either passes.
+phy-skew-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	@rm -f $(BUILD)/reports/phy_skew_case.rpt
+	@if $(call phy_skew_run,ss,tests/cases/phy_skew_faults.tcl,phy_skew_case); then \
+	  echo "the PHY skew report passed a faulty input"; exit 1; \
+	elif grep -E "^u_lane3 +parasitics .*FAIL$$" $(BUILD)/reports/phy_skew_case.rpt \
+	  && grep -E "^u_lane6 +RX pin-to-flop .*FAIL$$" $(BUILD)/reports/phy_skew_case.rpt; then \
+	  echo "the PHY skew report failed the faulty input, as it must"; \
+	else echo "the PHY skew report did not fail the faulty lanes' lines"; exit 1; fi
+
+# ---------------------------------------------------------------- Vt mix
+# SLVT share of the logic cells of the lane, of the top's own cells and of
+# the whole block
+VT_REPORT = $(BUILD)/reports/vt_mix.rpt
+
+.PHONY: vt-mix vt-mix-case
+
+vt-mix:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/vt_mix.py --top $(ROUTED_NETLIST) --lane $(LANE_VIEWS)/final.v --output $(VT_REPORT)
+
+# A lane with every logic cell on SLVT; this target fails if the check passes.
+vt-mix-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	@python3 tests/cases/vt_mix_faults.py --input $(LANE_VIEWS)/final.v --output $(BUILD)/cases/vt_mix_lane.v
+	@if python3 scripts/vt_mix.py --top $(ROUTED_NETLIST) --lane $(BUILD)/cases/vt_mix_lane.v \
+	    --output $(BUILD)/reports/vt_mix_case.rpt > /dev/null; then \
+	  echo "the Vt mix passed an all-SLVT lane"; exit 1; \
+	elif grep -E "^pce_lane .*FAIL$$" $(BUILD)/reports/vt_mix_case.rpt; then \
+	  echo "the Vt mix failed the all-SLVT lane, as it must"; \
+	else echo "the Vt mix did not fail the lane's line"; exit 1; fi
+
+# ---------------------------------------------------------------- static drop of both levels
+# The drops of a lane and of the top add, so each rail's sum is held to the
+# specification's 3 %. The runs are sign-off's output folders.
+SIGNOFF_RUNS ?= build/signoff
+IR_LANE_RUN  ?= lane
+IR_TOP_RUN   ?= top
+
+.PHONY: ir-drop ir-drop-case
+
+ir-drop:
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/ir_drop_sum.py --lane $(SIGNOFF_RUNS)/$(IR_LANE_RUN)/report.json \
+	  --top $(SIGNOFF_RUNS)/$(IR_TOP_RUN)/report.json --output $(BUILD)/reports/ir_drop.rpt
+
+# A top VDD drop that takes the sum over 3 % and a missing VSS figure; this
+# target fails if either passes.
+ir-drop-case:
+	@mkdir -p $(BUILD)/reports $(BUILD)/cases
+	@python3 tests/cases/ir_drop_faults.py --output $(BUILD)/cases/ir_drop
+	@if python3 scripts/ir_drop_sum.py --lane $(BUILD)/cases/ir_drop/lane.json --top $(BUILD)/cases/ir_drop/top.json \
+	    --output $(BUILD)/reports/ir_drop_case.rpt > /dev/null; then \
+	  echo "the drop sum passed a faulty report"; exit 1; \
+	elif grep -E "^VDD .*FAIL$$" $(BUILD)/reports/ir_drop_case.rpt && grep -E "^VSS .*FAIL" $(BUILD)/reports/ir_drop_case.rpt; then \
+	  echo "the drop sum failed the faulty report, as it must"; \
+	else echo "the drop sum did not fail both rails"; exit 1; fi

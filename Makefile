@@ -178,13 +178,32 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	  || { echo "the GDS merge warned, see $(BUILD)/logs/gds.log"; exit 1; }
 	mv $(BUILD)/final.tmp.gds $@
 
-# ---------------------------------------------------------------- picture
-IMAGE_PNG ?= doc/images/$(LEVEL)_routed.png
+# ---------------------------------------------------------------- pictures
+# The level's picture script draws each of IMAGES (config.mk) into
+# IMAGE_WORK, and for a layout picture also a view of the supply grid alone,
+# which is blended over it at IMAGE_GRID_OPACITY. IMAGE_DEF may name the
+# routed DEF of another build.
+IMAGE_DEF          ?= $(BUILD)/final.def
+IMAGE_WORK         ?= $(BUILD)/image
+IMAGE_GRID_OPACITY ?= 0.2
 
-image: $(BUILD)/final.def
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(BUILD)/logs/image.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/image.log; exit 1; }
+image: $(IMAGE_DEF)
+	@mkdir -p $(IMAGE_WORK) && rm -f $(IMAGE_WORK)/*.png
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_DIR=$(IMAGE_WORK) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(IMAGE_WORK)/image.log 2>&1 \
+	  || { tail -20 $(IMAGE_WORK)/image.log; exit 1; }
+	@! grep "GUI-0014" $(IMAGE_WORK)/image.log || { echo "the viewer has no such display control"; exit 1; }
+	@for name in $(IMAGES); do \
+	  view=$(IMAGE_WORK)/$$name; \
+	  test -f $$view.png || { echo "$$view.png is missing, see $(IMAGE_WORK)/image.log"; exit 1; }; \
+	  if test -f $${view}_grid.png; then \
+	    klayout -zz -rd layout=$$view.png -rd grid=$${view}_grid.png -rd opacity=$(IMAGE_GRID_OPACITY) \
+	      -rd out=doc/images/$$name.png -r flow/common/image_blend.py || exit 1; \
+	  else \
+	    cp $$view.png doc/images/$$name.png; \
+	  fi; \
+	  echo "doc/images/$$name.png"; \
+	done
 
 # ---------------------------------------------------------------- skew report
 # The lane's clock, TX window and RX spread targets at SS and FF, each corner

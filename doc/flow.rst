@@ -38,6 +38,7 @@ Command                                     Result
 ``make reset-sim LEVEL=lane``               four-state reset of the RTL, no unknown control
 ``make flat-timing LEVEL=top``              the top and its eight lanes timed flat
 ``make top-report LEVEL=top``               insertion, skew, channels and the PHY pin order
+``make image LEVEL=top``                    the layout pictures in ``doc/images``
 ``make signoff``                            both levels to GDS, sign-off and every own check
 ==========================================  ================================================
 
@@ -245,3 +246,52 @@ Pin           SS, min to max    FF, min to max
 ``rx_clk``    217.1 to 243.5    132.6 to 147.6
 ``scan_clk``  123.9 to 281.0    78.9 to 170.7
 ============  ================  ================
+
+9. Layout pictures
+==================
+
+``make image`` draws the pictures in ``doc/images`` from the level's routed
+DEF, which ``IMAGE_DEF`` can point at another build. OpenROAD's viewer
+draws two views of every layout picture over the same area. The layout
+view holds the cells, the signal wires, the pins and the labels. The grid
+view holds the supply grid alone, without the M1 and M2 rails, which
+would fill every row at these scales. KLayout then lays the grid view over
+the layout view at 20% opacity (``IMAGE_GRID_OPACITY``), so that the grid
+is seen dimmed and the wires under it stay visible. In the top, M8 and M9
+carry only the grid and the bump straps, and they appear in the grid view
+alone. The heat map is drawn with the viewer's default controls.
+
+The lanes appear in the top as their LEF abstract, so the top pictures show
+each lane's obstructions and pins but not its cells, which
+``lane_routed.png`` shows. A cell row (0.27 um) is narrower than a pixel in
+every picture but the crop, so the placed cells show as the texture under
+the wires. In the crop the top's own cell groups beside the SRAMs can be
+seen.
+
+Each lane is labeled with its instance name. Each SRAM is labeled above the
+macro with the memory that holds it (``fail log``, ``vector`` or ``pass
+map`` and its index), and a label that would overlap another is moved up a
+row. The small picture names the lanes only. The lane picture names every
+unit of 100 registers or more in its right margin, at the mean height of
+the unit's registers, because the lane is laid out in bands across its
+width.
+
+The pictures are given in the following table.
+
+===========================  ======  ================================  ===========
+File                         Level   Area                              um/pixel
+===========================  ======  ================================  ===========
+``top_routed.png``           top     whole die, 2400 x 494 px          0.465
+``top_routed_small.png``     top     whole die, 800 x 164 px           1.395
+``top_routed_lane3.png``     top     lane 3 and the SRAMs above it,    0.137
+                                     1000 x 1673 px
+``top_placed.png``           top     placement density heat map        1.0
+``lane_routed.png``          lane    whole lane and a margin for the   0.126
+                                     unit names, 1200 x 757 px
+===========================  ======  ================================  ===========
+
+The pictures were drawn by ``make image LEVEL=lane`` and ``make image
+LEVEL=top`` with the scripts of commit 86b2c62, from the routed lane of run
+lane-009 and the routed top of run top-015 with the ECO of commit 69db690,
+which is the database of run top-fix-slack. ``IMAGE_DEF`` and
+``LANE_VIEWS`` pointed at the build folders of those runs.

@@ -45,8 +45,9 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-# The view writer runs after the stages and does not enter their keys.
-COMMON_FLOW := $(sort $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl))) \
+# The view writer and the picture views run after the stages and do not
+# enter their keys.
+COMMON_FLOW := $(sort $(filter-out flow/common/views.tcl flow/common/image.tcl,$(wildcard flow/common/*.tcl))) \
                flow/$(LEVEL)/config.tcl flow/$(LEVEL)/config.mk
 
 # ---------------------------------------------------------------- synthesis
@@ -179,13 +180,16 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 	mv $(BUILD)/final.tmp.gds $@
 
 # ---------------------------------------------------------------- pictures
-# The level's picture script draws each of IMAGES (config.mk) into
+# The level's picture script draws each of IMAGES into
 # IMAGE_WORK, and for a layout picture also a view of the supply grid alone,
 # which is blended over it at IMAGE_GRID_OPACITY. IMAGE_DEF may name the
 # routed DEF of another build.
 IMAGE_DEF          ?= $(BUILD)/final.def
 IMAGE_WORK         ?= $(BUILD)/image
 IMAGE_GRID_OPACITY ?= 0.2
+IMAGES_lane        = lane_routed
+IMAGES_top         = top_routed top_routed_small top_routed_lane3 top_placed
+IMAGES             ?= $(IMAGES_$(LEVEL))
 
 image: $(IMAGE_DEF)
 	@mkdir -p $(IMAGE_WORK) && rm -f $(IMAGE_WORK)/*.png

@@ -10,9 +10,6 @@ SDC_FILES  = $(wildcard constraints/lane_*.sdc)
 # The top reads the lane's views and GDS, so the lane flow ends with them.
 HANDOFF = views gds
 
-# Pictures that make image writes to doc/images
-IMAGES = lane_routed
-
 # ---------------------------------------------------------------- equivalence
 # Every clock input, the test inputs held at their functional values, and
 # the outputs that scan stitching drives in place of the RTL's constants

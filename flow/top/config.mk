@@ -36,9 +36,6 @@ export MACRO_LEFS = $(LANE_VIEWS)/pce_lane.lef \
                     $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export LANE_GDS   = $(LANE_VIEWS)/final.gds
 
-# Pictures that make image writes to doc/images
-IMAGES = top_routed top_routed_small top_routed_lane3 top_placed
-
 # ---------------------------------------------------------------- equivalence
 # Every clock input, the test inputs held at their functional values, and
 # the outputs that scan stitching drives in place of the RTL's constants.

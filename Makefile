@@ -45,8 +45,9 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "key changed: $@"; fi
 endef
 
-# The view writer runs after the stages and does not enter their keys.
-COMMON_FLOW := $(sort $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl))) \
+# The view writer and the picture views run after the stages and do not
+# enter their keys.
+COMMON_FLOW := $(sort $(filter-out flow/common/views.tcl flow/common/image.tcl,$(wildcard flow/common/*.tcl))) \
                flow/$(LEVEL)/config.tcl flow/$(LEVEL)/config.mk
 
 # ---------------------------------------------------------------- synthesis
@@ -199,13 +200,35 @@ endif
 
 include flow/common/handoff.mk
 
-# ---------------------------------------------------------------- picture
-IMAGE_PNG ?= doc/images/$(LEVEL)_routed.png
+# ---------------------------------------------------------------- pictures
+# The level's picture script draws each of IMAGES into
+# IMAGE_WORK, and for a layout picture also a view of the supply grid alone,
+# which is blended over it at IMAGE_GRID_OPACITY. IMAGE_DEF may name the
+# routed DEF of another build.
+IMAGE_DEF          ?= $(BUILD)/final.def
+IMAGE_WORK         ?= $(BUILD)/image
+IMAGE_GRID_OPACITY ?= 0.2
+IMAGES_lane        = lane_routed
+IMAGES_top         = top_routed top_routed_small top_routed_lane3 top_placed
+IMAGES             ?= $(IMAGES_$(LEVEL))
 
-image: $(BUILD)/final.def
-	IMAGE_DEF=$(BUILD)/final.def IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(BUILD)/logs/image.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/image.log; exit 1; }
+image: $(IMAGE_DEF)
+	@mkdir -p $(IMAGE_WORK) && rm -f $(IMAGE_WORK)/*.png
+	IMAGE_DEF=$(IMAGE_DEF) IMAGE_DIR=$(IMAGE_WORK) QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(IMAGE_WORK)/image.log 2>&1 \
+	  || { tail -20 $(IMAGE_WORK)/image.log; exit 1; }
+	@! grep "GUI-0014" $(IMAGE_WORK)/image.log || { echo "the viewer has no such display control"; exit 1; }
+	@for name in $(IMAGES); do \
+	  view=$(IMAGE_WORK)/$$name; \
+	  test -f $$view.png || { echo "$$view.png is missing, see $(IMAGE_WORK)/image.log"; exit 1; }; \
+	  if test -f $${view}_grid.png; then \
+	    klayout -zz -rd layout=$$view.png -rd grid=$${view}_grid.png -rd opacity=$(IMAGE_GRID_OPACITY) \
+	      -rd out=doc/images/$$name.png -r flow/common/image_blend.py || exit 1; \
+	  else \
+	    cp $$view.png doc/images/$$name.png; \
+	  fi; \
+	  echo "doc/images/$$name.png"; \
+	done
 
 # ---------------------------------------------------------------- skew report
 # The lane's clock, TX window and RX spread targets at SS and FF, each corner

@@ -77,14 +77,20 @@ puts [format "eco: lane input hold with the flat loss %.1f ps" $lane_hold]
 # made smaller, so that the rest of the routing stands. The router keeps
 # every wire whose pins stay as they were. The TX window at the PHY ports
 # cannot be mended here, since its port buffers are kept from repair.
-# Sign-off read setup up to 5 ps worse than this stage's extraction on the
-# views with wires (top-015), so setup is repaired to a 10 ps margin.
-set setup_margin 10.0
+# Sign-off times the slow corner with maximum RC, and read the long reset
+# nets to the end lanes' fail logs 19 ps slower than this stage's
+# extraction (top-016). clk_core is therefore repaired with 20 ps more
+# setup uncertainty than the SDC's 25 ps. A common margin would stop the
+# repair at the TX window paths, which it cannot mend, so that margin stays
+# below their slack.
+set setup_margin        5.0
+set core_uncertainty    25.0
+set core_rc_allowance   20.0
 remove_fillers
 global_route -start_incremental
-if {$setup_before < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_size_down
-}
+set_clock_uncertainty -setup [expr {$core_uncertainty + $core_rc_allowance}] [get_clocks clk_core]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_size_down
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 repair_timing -hold -hold_margin 3 -skip_size_down
 unset_clock_uncertainty -hold $lane_clock_pins
 

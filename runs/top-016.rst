@@ -89,3 +89,50 @@ own margin.
 
 Flat timing in functional mode is unchanged (every clock met at SS and
 FF), and the pending row for flat shift-mode hold is removed.
+
+3. Setup on the long reset nets
+===============================
+
+The new tree moved the top's placement after the clock tree, and sign-off
+slack and electrical on that layout (run top-hold-slack) failed setup at
+SS in functional mode on six ends, all from the core reset synchronizer to
+the ``up_data_q`` registers of fail logs 0 and 7 at the two ends of the
+die. The ECO stage had read the same path at +10.2 ps.
+
+::
+
+  fail setup/func/SS: -0.008142 ns (at least 0), u_reset_sync.reset$_DFF_P_/QN to
+       g_fail_log[0].u_fail_log.up_data_q[29]$_DFF_P_/D; 6 of 22354 endpoints miss
+
+Stage by stage, the clock paths agree within 1 ps once the common path is
+taken out, and the data path reads 19.3 ps slower in sign-off, all of it
+on the three long relay nets of the reset tree (``load_slew26011``,
+``rebuffer16690`` and ``rebuffer26226``: +6.4, +7.1 and +8.6 ps). Sign-off
+times the slow corner with maximum RC and the flow's extraction is
+nominal, so long wires read slower there. The path also carries six hold
+buffers (220 ps) behind its AND gate, which hold from the lane's
+``up_data`` pins needs.
+
+The ECO's setup repair had stopped at the TX window paths (+9.0 ps),
+which it cannot mend since their port buffers are kept, so a larger
+common margin changed nothing. It now repairs with 20 ps more setup
+uncertainty on ``clk_core`` and a margin of 5 ps (commit 381920c), and
+restores the SDC's 25 ps after. The repair then resized 275 cells, and
+its worst ``clk_core`` end read +4.8 ps with the allowance.
+
+===========================================  ================  ================
+Sign-off slack and electrical, func SS       top-hold-slack    top-hold-slack2
+===========================================  ================  ================
+Setup (ps)                                   -8.1              +1.8
+Hold, every mode and corner (ps)             +3.1              +3.1
+Failing setup ends                           6                 0
+Electrical                                   13 of 13          13 of 13
+===========================================  ================  ================
+
+The worst setup end is still ``g_fail_log[0].u_fail_log.up_data_q[45]``
+from the reset synchronizer, now at +1.8 ps, so the gap between the two
+extractions on these nets is about 23 ps. The worst hold is the TX
+window's early side at ``tx_data_5[87]`` (+3.1 ps at SS), which the lane's
+own launch skew sets and the top does not change. The worst register hold
+is ``u_broadcast.data_low_q[37]`` (SI from ``bc_data_q[31]``) at +6.2 ps
+in both modes at FF.

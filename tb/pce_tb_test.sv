@@ -115,6 +115,10 @@ package pce_tb_test_pkg;
                             input int response_payload, output logic [7:0] status,
                             output logic [31:0] value, output logic [63:0] data [$]);
       logic [63:0] head;
+
+      // queued packets go first
+      if (queued.size() > 0) send_queued();
+
       data.delete();
       responses_due++;
       link_word(header);
@@ -122,12 +126,7 @@ package pce_tb_test_pkg;
       next_response(head);
       status = head[55:48];
       value  = head[31:0];
-      if (head[63:56] !== header[63:56] || head[47:32] !== header[47:32]) begin
-        fail($sformatf("response header %h to request %h", head, header));
-      end
-      if (header[63:56] != OP_TOP_READ && head[31:0] !== 32'd0) begin
-        fail($sformatf("response header %h has a value for opcode %h", head, header[63:56]));
-      end
+      check_header(header, head);
       if (status == 8'd0) begin
         for (int i = 0; i < response_payload; i++) begin
           logic [63:0] word;
@@ -137,6 +136,15 @@ package pce_tb_test_pkg;
       end
       responses_due--;
     endtask
+
+    function automatic void check_header(input logic [63:0] header, input logic [63:0] head);
+      if (head[63:56] !== header[63:56] || head[47:32] !== header[47:32]) begin
+        fail($sformatf("response header %h to request %h", head, header));
+      end
+      if (header[63:56] != OP_TOP_READ && head[31:0] !== 32'd0) begin
+        fail($sformatf("response header %h has a value for opcode %h", head, header[63:56]));
+      end
+    endfunction
 
     function automatic logic [63:0] header_of(input logic [7:0] opcode, input logic [7:0] lanes,
                                               input logic [15:0] addr, input logic [31:0] imm);
@@ -201,15 +209,6 @@ package pce_tb_test_pkg;
       value = (data.size() > 0) ? data[0] : 'x;
     endtask
 
-    task automatic lane_check(input int lane, input logic [7:0] register, input logic [63:0] want,
-                              input logic [63:0] care = '1);
-      logic [63:0] value;
-      lane_read(lane, register, value);
-      if ((value & care) !== (want & care)) begin
-        fail($sformatf("lane %0d register %02h is %h, expected %h (bits %h)", lane, register, value, want, care));
-      end
-    endtask
-
     task automatic vec_write(input bit set, input int index, input vec_t value, input logic [7:0] want = 8'd0);
       logic [7:0]  status;
       logic [31:0] imm;
@@ -232,22 +231,150 @@ package pce_tb_test_pkg;
       value = (data.size() == 4) ? {data[3], data[2], data[1], data[0]} : 'x;
     endtask
 
-    task automatic log_read(input int lane, input int entry, output logic [63:0] value);
-      logic [7:0]  status;
-      logic [31:0] imm;
-      logic [63:0] data [$];
-      transact(header_of(OP_LOG_READ, 8'(lane), 16'(entry), 32'd0), no_payload, 1, status, imm, data);
-      expect_status($sformatf("LOG_READ %0d/%0d", lane, entry), status, 8'd0);
-      value = (data.size() > 0) ? data[0] : 'x;
+    // ==========================================================================
+    // Queued packets
+    // ==========================================================================
+
+    // The link answers every packet in request order, so a queue of packets
+    // sent back to back acts as the same packets sent one at a time. Their
+    // responses are checked in that order as they arrive.
+    typedef enum {RULE_EQUAL, RULE_AT_MOST, RULE_STAMP} rule_t;
+
+    typedef struct {
+      logic [63:0] header;
+      int          payload_words;
+      logic [63:0] payload [4];
+      bit          has_answer;
+      rule_t       rule;
+      logic [63:0] want;
+      logic [63:0] care;
+      int          lane;
+      real         at;
+      string       what;
+    } packet_t;
+
+    packet_t     queued  [$];
+    logic [63:0] answers [$];
+
+    function automatic packet_t packet_of(input logic [63:0] header, input string what);
+      packet_t p;
+      p.header        = header;
+      p.payload_words = 0;
+      p.payload       = '{default: '0};
+      p.has_answer    = 0;
+      p.rule          = RULE_EQUAL;
+      p.want          = '0;
+      p.care          = '0;
+      p.lane          = 0;
+      p.at            = 0.0;
+      p.what          = what;
+      return p;
+    endfunction
+
+    function automatic void queue_top_write(input logic [15:0] addr, input logic [31:0] value);
+      queued.push_back(packet_of(header_of(OP_TOP_WRITE, 8'd0, addr, value), $sformatf("TOP_WRITE %02h", addr)));
+    endfunction
+
+    function automatic void queue_lane_write(input logic [7:0] lanes, input logic [7:0] register,
+                                             input logic [63:0] value);
+      packet_t p;
+      p = packet_of(header_of(OP_LANE_WRITE, lanes, {8'd0, register}, 32'd0), $sformatf("LANE_WRITE %02h", register));
+      p.payload_words = 1;
+      p.payload[0]    = value;
+      queued.push_back(p);
+    endfunction
+
+    function automatic void queue_vec_write(input bit set, input int index, input vec_t value);
+      packet_t p;
+      p = packet_of(header_of(OP_VEC_WRITE, 8'd0, {7'd0, set, 8'(index)}, 32'd0), $sformatf("VEC_WRITE %0d/%0d", set, index));
+      p.payload_words = 4;
+      for (int i = 0; i < 4; i++) p.payload[i] = value[64 * i +: 64];
+      queued.push_back(p);
+      vector_sram[set][index]   = value;
+      vector_loaded[set][index] = 1;
+    endfunction
+
+    function automatic void expect_top(input logic [15:0] addr, input logic [31:0] want,
+                                       input logic [31:0] care = '1);
+      packet_t p;
+      p = packet_of(header_of(OP_TOP_READ, 8'd0, addr, 32'd0), $sformatf("TOP_READ %02h", addr));
+      p.want = 64'(want);
+      p.care = 64'(care);
+      queued.push_back(p);
+    endfunction
+
+    function automatic void expect_lane(input int lane, input logic [7:0] register, input logic [63:0] want,
+                                        input logic [63:0] care = '1, input rule_t rule = RULE_EQUAL,
+                                        input real at = 0.0);
+      packet_t p;
+      p = packet_of(header_of(OP_LANE_READ, 8'(lane), {8'd0, register}, 32'd0),
+                    $sformatf("LANE_READ %0d/%02h", lane, register));
+      p.has_answer = 1;
+      p.want       = want;
+      p.care       = care;
+      p.rule       = rule;
+      p.lane       = lane;
+      p.at         = at;
+      queued.push_back(p);
+    endfunction
+
+    function automatic void expect_log_entry(input int lane, input int entry, input logic [63:0] want);
+      packet_t p;
+      p = packet_of(header_of(OP_LOG_READ, 8'(lane), 16'(entry), 32'd0), $sformatf("LOG_READ %0d/%0d", lane, entry));
+      p.has_answer = 1;
+      p.want       = want;
+      p.care       = '1;
+      queued.push_back(p);
+    endfunction
+
+    function automatic void expect_map(input int map, input int entry, input logic [63:0] want);
+      packet_t p;
+      p = packet_of(header_of(OP_MAP_READ, 8'd0, {7'd0, 1'(map), 8'(entry)}, 32'd0),
+                    $sformatf("MAP_READ %0d/%0d", map, entry));
+      p.has_answer = 1;
+      p.want       = want;
+      p.care       = '1;
+      queued.push_back(p);
+    endfunction
+
+    task automatic judge(input packet_t p, input logic [63:0] value);
+      if (p.rule == RULE_AT_MOST) begin
+        if ($isunknown(value) || value > p.want) fail($sformatf("%s reads %0d, at most %0d expected", p.what, value, p.want));
+      end else if ((value & p.care) !== (p.want & p.care)) begin
+        fail($sformatf("%s reads %h, expected %h (bits %h)", p.what, value, p.want, p.care));
+      end
+      if (p.rule == RULE_STAMP) check_stamp(p.lane, p.at, value[27:0]);
     endtask
 
-    task automatic map_read(input int map, input int entry, output logic [63:0] value);
-      logic [7:0]  status;
-      logic [31:0] imm;
-      logic [63:0] data [$];
-      transact(header_of(OP_MAP_READ, 8'd0, {7'd0, 1'(map), 8'(entry)}, 32'd0), no_payload, 1, status, imm, data);
-      expect_status($sformatf("MAP_READ %0d/%0d", map, entry), status, 8'd0);
-      value = (data.size() > 0) ? data[0] : 'x;
+    // answers holds each read value in queue order until the next call
+    task automatic send_queued();
+      int count;
+      count = queued.size();
+      answers.delete();
+      responses_due += count;
+      fork
+        begin
+          for (int i = 0; i < count; i++) begin
+            link_word(queued[i].header);
+            for (int k = 0; k < queued[i].payload_words; k++) link_word(queued[i].payload[k]);
+          end
+        end
+        begin
+          for (int i = 0; i < count; i++) begin
+            logic [63:0] head;
+            logic [63:0] value;
+            next_response(head);
+            check_header(queued[i].header, head);
+            expect_status(queued[i].what, head[55:48], 8'd0);
+            value = (queued[i].header[63:56] == OP_TOP_READ) ? 64'(head[31:0]) : 'x;
+            if (queued[i].has_answer && head[55:48] == 8'd0) next_response(value);
+            responses_due--;
+            answers.push_back(value);
+            judge(queued[i], value);
+          end
+        end
+      join
+      queued.delete();
     endtask
 
     // ==========================================================================
@@ -299,8 +426,8 @@ package pce_tb_test_pkg;
       lane_cfg[lane].log_en    = log_en;
       lane_cfg[lane].mask      = mask;
       edc_delay[lane]          = delay;
-      lane_write(8'(1 << lane), LREG_CTRL, ctrl_of(lane_cfg[lane]));
-      lane_write(8'(1 << lane), LREG_MASK, 64'(mask));
+      queue_lane_write(8'(1 << lane), LREG_CTRL, ctrl_of(lane_cfg[lane]));
+      queue_lane_write(8'(1 << lane), LREG_MASK, 64'(mask));
     endtask
 
     task automatic set_all_lanes(input int pattern, input bit dbi, input bit edc_en, input int delay,
@@ -314,9 +441,9 @@ package pce_tb_test_pkg;
         lane_cfg[l].mask      = '0;
         edc_delay[l]          = delay;
       end
-      lane_write(8'hFF, LREG_CTRL, ctrl_of(lane_cfg[0]));
-      lane_write(8'hFF, LREG_MASK, 64'd0);
-      lane_write(8'hFF, LREG_SEED, 64'(CASE_SEED));
+      queue_lane_write(8'hFF, LREG_CTRL, ctrl_of(lane_cfg[0]));
+      queue_lane_write(8'hFF, LREG_MASK, 64'd0);
+      queue_lane_write(8'hFF, LREG_SEED, 64'(CASE_SEED));
     endtask
 
     function automatic addr_t access_addr(input test_t t, input int k);
@@ -387,13 +514,13 @@ package pce_tb_test_pkg;
     endfunction
 
     task automatic program_test(input test_t t);
-      top_write(TREG_TEST_CTRL, {26'd0, t.loop, t.log, t.set, t.walk, t.op});
-      top_write(TREG_TEST_COUNT, 32'(t.count));
-      top_write(TREG_TEST_ADDR, 32'(t.addr));
-      top_write(TREG_READ_DELAY, 32'(t.read_delay));
-      top_write(TREG_WRITE_LEAD, 32'(t.write_lead));
-      top_write(TREG_STOP_EN, 32'(t.stop_en));
-      top_write(TREG_LANE_EN, 32'(t.lanes));
+      queue_top_write(TREG_TEST_CTRL, {26'd0, t.loop, t.log, t.set, t.walk, t.op});
+      queue_top_write(TREG_TEST_COUNT, 32'(t.count));
+      queue_top_write(TREG_TEST_ADDR, 32'(t.addr));
+      queue_top_write(TREG_READ_DELAY, 32'(t.read_delay));
+      queue_top_write(TREG_WRITE_LEAD, 32'(t.write_lead));
+      queue_top_write(TREG_STOP_EN, 32'(t.stop_en));
+      queue_top_write(TREG_LANE_EN, 32'(t.lanes));
     endtask
 
     function automatic test_t default_test();
@@ -414,8 +541,9 @@ package pce_tb_test_pkg;
 
     task automatic start_test(input test_t t);
       program_test(t);
-      lane_write(t.lanes, LREG_CLEAR, 64'd1);
-      lane_write(t.lanes, LREG_STATUS, 64'hFF);
+      queue_lane_write(t.lanes, LREG_CLEAR, 64'd1);
+      queue_lane_write(t.lanes, LREG_STATUS, 64'hFF);
+      send_queued();
       expect_commands(t);
       prepare_channels(t);
       for (int l = 0; l < lane_count; l++) flush_pending[l] = t.lanes[l];
@@ -532,32 +660,26 @@ package pce_tb_test_pkg;
       return r;
     endfunction
 
-    // registers of one lane after a test
-    task automatic check_lane(input int lane, input test_t t, input bit full = 1);
+    // registers of one lane after a test, queued
+    function automatic void expect_results(input int lane, input test_t t, input bit full = 1);
       lane_result_t r;
-      logic [63:0]  status;
       logic [63:0]  want;
-      logic [63:0]  info;
       r = lane_expect(lane);
-      lane_check(lane, LREG_WORDS, 64'(r.words));
-      lane_check(lane, LREG_FAIL_WORDS, 64'(r.fail_words));
+      expect_lane(lane, LREG_WORDS, 64'(r.words));
+      expect_lane(lane, LREG_FAIL_WORDS, 64'(r.fail_words));
       want = '0;
       want[ST_FAIL]        = (r.fail_words > 0);
       want[ST_EDC_FAIL]    = r.edc_fail;
       want[ST_ARMED]       = 1'b1;
       want[ST_QUEUE_EMPTY] = 1'b1;
       want[ST_TX_EMPTY]    = 1'b1;
-      lane_check(lane, LREG_STATUS, want);
+      expect_lane(lane, LREG_STATUS, want);
       if (full || r.fail_words > 0) begin
-        for (int k = 0; k < part_count; k++) lane_check(lane, 8'(LREG_FAIL_MAP + k), r.map[64 * k +: 64]);
-        lane_read(lane, LREG_FIRST_INFO, info);
-        if (info[63:28] !== {r.first_valid, 11'd0, r.first_addr}) begin
-          fail($sformatf("lane %0d FIRST_INFO is %h, expected valid %0d and address %06h", lane, info,
-                         r.first_valid, r.first_addr));
-        end
-        if (r.first_valid && !t.loop) check_stamp(lane, r.first_at, info[27:0]);
+        for (int k = 0; k < part_count; k++) expect_lane(lane, 8'(LREG_FAIL_MAP + k), r.map[64 * k +: 64]);
+        expect_lane(lane, LREG_FIRST_INFO, {r.first_valid, 11'd0, r.first_addr, 28'd0}, {36'hF_FFFF_FFFF, 28'd0},
+                    (r.first_valid && !t.loop) ? RULE_STAMP : RULE_EQUAL, r.first_at);
         if (r.first_valid) begin
-          for (int k = 0; k < part_count; k++) lane_check(lane, 8'(LREG_FIRST_WORD + k), r.first_word[64 * k +: 64]);
+          for (int k = 0; k < part_count; k++) expect_lane(lane, 8'(LREG_FIRST_WORD + k), r.first_word[64 * k +: 64]);
         end
 
         // counter registers that should count, and the first and last of them
@@ -565,7 +687,7 @@ package pce_tb_test_pkg;
           logic [63:0] counts;
           for (int n = 0; n < 4; n++) counts[16 * n +: 16] = 16'(r.counts[4 * j + n]);
           if ((counts != '0 && count_lanes[lane]) || j == 0 || j == pin_count * BINS_PER_PIN / 4 - 1) begin
-            lane_check(lane, 8'(LREG_COUNT + j), counts);
+            expect_lane(lane, 8'(LREG_COUNT + j), counts);
           end
         end
       end
@@ -575,7 +697,7 @@ package pce_tb_test_pkg;
           else log_dropped[lane]++;
         end
       end
-    endtask
+    endfunction
 
     // The start token is taken after the COMMAND word is offered and at
     // least 23 cycles before the first command, and the entry leaves the
@@ -593,22 +715,12 @@ package pce_tb_test_pkg;
       end
     endtask
 
-    task automatic check_log(input int lane);
-      logic [31:0] count;
-      top_read(TREG_LOG_COUNT + 16'(lane), count);
-      if (count !== {16'(log_dropped[lane]), 7'd0, 9'(log_expect[lane].size())}) begin
-        fail($sformatf("lane %0d LOG_COUNT is %h, expected %0d records and %0d dropped",
-                       lane, count, log_expect[lane].size(), log_dropped[lane]));
-      end
-      for (int i = log_checked[lane]; i < log_expect[lane].size(); i++) begin
-        logic [63:0] record;
-        log_read(lane, i, record);
-        if (record !== log_expect[lane][i]) begin
-          fail($sformatf("lane %0d log entry %0d is %h, expected %h", lane, i, record, log_expect[lane][i]));
-        end
-      end
+    // LOG_COUNT and the records that no earlier check has read, queued
+    function automatic void expect_log(input int lane);
+      expect_top(TREG_LOG_COUNT + 16'(lane), {16'(log_dropped[lane]), 7'd0, 9'(log_expect[lane].size())});
+      for (int i = log_checked[lane]; i < log_expect[lane].size(); i++) expect_log_entry(lane, i, log_expect[lane][i]);
       log_checked[lane] = log_expect[lane].size();
-    endtask
+    endfunction
 
     task automatic clear_logs();
       command(CMD_CLEAR_LOGS);
@@ -632,9 +744,10 @@ package pce_tb_test_pkg;
         if (t.op != 2'd1 && words_sent[l] != t.count) begin
           fail($sformatf("lane %0d channel sent %0d words, expected %0d", l, words_sent[l], t.count));
         end
-        check_lane(l, t, full);
-        check_log(l);
+        expect_results(l, t, full);
+        expect_log(l);
       end
+      send_queued();
     endtask
 
     task automatic run_test(input test_t t, input bit full = 0);
@@ -773,8 +886,9 @@ package pce_tb_test_pkg;
 
     task automatic load_vectors(input int words, input bit both_sets = 1);
       for (int s = 0; s < (both_sets ? 2 : 1); s++) begin
-        for (int i = 0; i < words; i++) vec_write(1'(s), i, vector_words[256 * s + i]);
+        for (int i = 0; i < words; i++) queue_vec_write(1'(s), i, vector_words[256 * s + i]);
       end
+      send_queued();
     endtask
 
     function automatic logic [63:0] status_of(input bit fail_bit, input bit armed);
@@ -810,11 +924,13 @@ package pce_tb_test_pkg;
       check_all(t);
 
       worst = 1 << 30;
+      for (int l = 0; l < lane_count; l++) expect_lane(l, LREG_WORDS, 64'd0, 64'd0);
+      send_queued();
       for (int l = 0; l < lane_count; l++) begin
         logic [63:0] words;
         longint      window;
         int          rate;
-        lane_read(l, LREG_WORDS, words);
+        words  = answers[l];
         window = last_cycle[l] - first_cycle[l] + 1;
         rate   = (window > 0) ? int'((words * 1000) / window) : 0;
         $display("lane %0d: %0d words compared over %0d rx_clk cycles", l, words, window);
@@ -919,7 +1035,8 @@ package pce_tb_test_pkg;
       command(CMD_STOP);
       wait_test_end();
       if (ca_taken < 32 || ca_taken % 16 != 0) fail($sformatf("looping test stopped after %0d commands", ca_taken));
-      for (int l = 0; l < lane_count; l++) lane_check(l, LREG_STATUS, status_of(0, 1));
+      for (int l = 0; l < lane_count; l++) expect_lane(l, LREG_STATUS, status_of(0, 1));
+      send_queued();
     endtask
 
     // ---------------------------------------------------------------- registers
@@ -938,55 +1055,59 @@ package pce_tb_test_pkg;
       power_up();
 
       // top registers hold their own bits
-      top_check(TREG_STATUS, 32'd0);
-      top_check(TREG_SWEEP_INVALID, 32'd0);
+      expect_top(TREG_STATUS, 32'd0);
+      expect_top(TREG_SWEEP_INVALID, 32'd0);
       foreach (addresses[i]) begin
-        top_write(addresses[i], 32'hFFFF_FFFF);
-        top_check(addresses[i], widths[i]);
-        top_write(addresses[i], 32'h5A5A_A5A5);
-        top_check(addresses[i], 32'h5A5A_A5A5 & widths[i]);
+        queue_top_write(addresses[i], 32'hFFFF_FFFF);
+        expect_top(addresses[i], widths[i]);
+        queue_top_write(addresses[i], 32'h5A5A_A5A5);
+        expect_top(addresses[i], 32'h5A5A_A5A5 & widths[i]);
       end
-      top_check(16'h0B, 32'd0);
-      for (int l = 0; l < lane_count; l++) top_check(TREG_LOG_COUNT + 16'(l), 32'd0);
+      expect_top(16'h0B, 32'd0);
+      for (int l = 0; l < lane_count; l++) expect_top(TREG_LOG_COUNT + 16'(l), 32'd0);
+      send_queued();
 
       // writes to read-only and unlisted addresses change nothing
-      foreach (addresses[i]) top_write(addresses[i], 32'h0);
-      top_write(TREG_STATUS, 32'hFFFF_FFFF);
-      top_write(TREG_SWEEP_INVALID, 32'hFFFF_FFFF);
-      top_write(TREG_LOG_COUNT + 16'd3, 32'hFFFF_FFFF);
-      top_write(16'h0B, 32'hFFFF_FFFF);
-      top_write(16'h1F, 32'hFFFF_FFFF);
-      foreach (addresses[i]) top_check(addresses[i], 32'h0);
-      top_check(TREG_STATUS, 32'd0);
-      top_check(TREG_SWEEP_INVALID, 32'd0);
-      top_check(TREG_LOG_COUNT + 16'd3, 32'd0);
-      top_check(16'h0B, 32'd0);
+      foreach (addresses[i]) queue_top_write(addresses[i], 32'h0);
+      queue_top_write(TREG_STATUS, 32'hFFFF_FFFF);
+      queue_top_write(TREG_SWEEP_INVALID, 32'hFFFF_FFFF);
+      queue_top_write(TREG_LOG_COUNT + 16'd3, 32'hFFFF_FFFF);
+      queue_top_write(16'h0B, 32'hFFFF_FFFF);
+      queue_top_write(16'h1F, 32'hFFFF_FFFF);
+      foreach (addresses[i]) expect_top(addresses[i], 32'h0);
+      expect_top(TREG_STATUS, 32'd0);
+      expect_top(TREG_SWEEP_INVALID, 32'd0);
+      expect_top(TREG_LOG_COUNT + 16'd3, 32'd0);
+      expect_top(16'h0B, 32'd0);
+      send_queued();
 
       // lane registers, written through the lane mask
       foreach (lane_regs[i]) begin
-        lane_write(8'hFF, lane_regs[i], '1);
-        for (int l = 0; l < lane_count; l++) lane_check(l, lane_regs[i], lane_widths[i]);
-        lane_write(8'h5A, lane_regs[i], 64'h0123_4567_89AB_CDEF);
+        queue_lane_write(8'hFF, lane_regs[i], '1);
+        for (int l = 0; l < lane_count; l++) expect_lane(l, lane_regs[i], lane_widths[i]);
+        queue_lane_write(8'h5A, lane_regs[i], 64'h0123_4567_89AB_CDEF);
         for (int l = 0; l < lane_count; l++) begin
-          lane_check(l, lane_regs[i], (8'h5A >> l) & 1 ? 64'h0123_4567_89AB_CDEF & lane_widths[i] : lane_widths[i]);
+          expect_lane(l, lane_regs[i], (8'h5A >> l) & 1 ? 64'h0123_4567_89AB_CDEF & lane_widths[i] : lane_widths[i]);
         end
       end
-      lane_write(8'hFF, LREG_STATUS, '1);
+      queue_lane_write(8'hFF, LREG_STATUS, '1);
       for (int l = 0; l < lane_count; l++) begin
-        lane_check(l, LREG_STATUS, status_of(0, 0));
-        lane_check(l, 8'h30, 64'd0);
-        lane_check(l, 8'h16, 64'd0);
-        lane_check(l, LREG_WORDS, 64'd0);
+        expect_lane(l, LREG_STATUS, status_of(0, 0));
+        expect_lane(l, 8'h30, 64'd0);
+        expect_lane(l, 8'h16, 64'd0);
+        expect_lane(l, LREG_WORDS, 64'd0);
       end
-      lane_write(8'h10, LREG_WORDS, '1);
-      lane_check(4, LREG_WORDS, 64'd0);
+      queue_lane_write(8'h10, LREG_WORDS, '1);
+      expect_lane(4, LREG_WORDS, 64'd0);
+      send_queued();
 
       // every lane drives its own PHY codes
       for (int l = 0; l < lane_count; l++) begin
-        lane_write(8'(1 << l), LREG_PHY, 64'({6'(60 - 5 * l), 2'd0, 6'(3 * l + 1)}));
+        queue_lane_write(8'(1 << l), LREG_PHY, 64'({6'(60 - 5 * l), 2'd0, 6'(3 * l + 1)}));
       end
-      lane_write(8'h01, LREG_PHY, 64'({6'd9, 2'd0, 6'd5}));
-      lane_write(8'h80, LREG_PHY, 64'({6'd47, 2'd0, 6'd33}));
+      queue_lane_write(8'h01, LREG_PHY, 64'({6'd9, 2'd0, 6'd5}));
+      queue_lane_write(8'h80, LREG_PHY, 64'({6'd47, 2'd0, 6'd33}));
+      send_queued();
       repeat (8) @(posedge vif.clk_core);
       for (int l = 0; l < lane_count; l++) begin
         logic [5:0] dly;
@@ -1012,7 +1133,8 @@ package pce_tb_test_pkg;
       end
 
       clear_logs();
-      for (int l = 0; l < lane_count; l++) top_check(TREG_LOG_COUNT + 16'(l), 32'd0);
+      for (int l = 0; l < lane_count; l++) expect_top(TREG_LOG_COUNT + 16'(l), 32'd0);
+      send_queued();
     endtask
 
     // ---------------------------------------------------------------- stop on fail
@@ -1053,7 +1175,8 @@ package pce_tb_test_pkg;
       logic [63:0] value;
       vec_t        vec;
       power_up();
-      for (int i = 0; i < 90; i++) vec_write(1'b1, i, vector_words[255 - i]);
+      for (int i = 0; i < 90; i++) queue_vec_write(1'b1, i, vector_words[255 - i]);
+      send_queued();
 
       // lane 5 fails once and halts the test
       set_all_lanes(PAT_PRBS15, 0, 1, 0, 1);
@@ -1100,9 +1223,10 @@ package pce_tb_test_pkg;
       start_test(t);
       repeat (40) @(posedge vif.clk_core);
       for (int i = 0; i < 8; i++) begin
-        lane_check(3, LREG_SEED, 64'(CASE_SEED));
-        lane_check(3, LREG_CTRL, ctrl_of(lane_cfg[3]));
+        expect_lane(3, LREG_SEED, 64'(CASE_SEED));
+        expect_lane(3, LREG_CTRL, ctrl_of(lane_cfg[3]));
       end
+      send_queued();
       wait_test_end();
       top_check(TREG_STATUS, 32'h0000, 32'hFF0F);
       check_all(t, 1);
@@ -1127,11 +1251,13 @@ package pce_tb_test_pkg;
       if (ca_taken < 128 || ca_taken % 64 != 0) begin
         fail($sformatf("halted looping test ended after %0d commands, not after its second pass", ca_taken));
       end
-      lane_check(0, LREG_STATUS, status_of(1, 1), 64'h20);
-      for (int l = 1; l < lane_count; l++) lane_check(l, LREG_STATUS, status_of(0, 1));
-      top_check(TREG_LOG_COUNT, 32'd1);
+      expect_lane(0, LREG_STATUS, status_of(1, 1), 64'h20);
+      for (int l = 1; l < lane_count; l++) expect_lane(l, LREG_STATUS, status_of(0, 1));
+      expect_top(TREG_LOG_COUNT, 32'd1);
+      send_queued();
       clear_logs();
-      for (int l = 0; l < lane_count; l++) check_log(l);
+      for (int l = 0; l < lane_count; l++) expect_log(l);
+      send_queued();
 
       // the next test starts with a flush and pairs every word again
       t       = default_test();
@@ -1222,14 +1348,15 @@ package pce_tb_test_pkg;
       channel_check = 1;
 
       // every register is back at its reset value
-      top_check(TREG_STATUS, 32'd0);
-      top_check(TREG_TEST_COUNT, 32'd0);
-      top_check(TREG_LANE_EN, 32'd0);
+      expect_top(TREG_STATUS, 32'd0);
+      expect_top(TREG_TEST_COUNT, 32'd0);
+      expect_top(TREG_LANE_EN, 32'd0);
       for (int l = 0; l < lane_count; l++) begin
-        lane_check(l, LREG_CTRL, 64'd0);
-        lane_check(l, LREG_WORDS, 64'd0);
-        lane_check(l, LREG_STATUS, status_of(0, 0));
+        expect_lane(l, LREG_CTRL, 64'd0);
+        expect_lane(l, LREG_WORDS, 64'd0);
+        expect_lane(l, LREG_STATUS, status_of(0, 0));
       end
+      send_queued();
 
       // a new test runs clean
       lane_write(8'hFF, LREG_SEED, 64'(CASE_SEED));
@@ -1244,17 +1371,12 @@ package pce_tb_test_pkg;
     // ---------------------------------------------------------------- RX reset
     // Tokens pile up while the lane is disarmed, so OVERFLOW is not judged. The
     // reset acts after its synchronizer, so up to three more words can be compared.
-    task automatic check_rx_reset_lane(input int lane, input int sent_before);
-      logic [63:0] words;
-      logic [63:0] care;
-      care = 64'h1_006D;
-      lane_check(lane, LREG_STATUS, 64'h1, care);
-      lane_check(lane, LREG_FAIL_WORDS, 64'd0);
-      lane_read(lane, LREG_WORDS, words);
-      if (words > 64'(sent_before + 3)) fail($sformatf("lane %0d compared %0d words, %0d were sent before its RX reset",
-                                                   lane, words, sent_before));
-      check_log(lane);
-    endtask
+    function automatic void expect_rx_reset_lane(input int lane, input int sent_before);
+      expect_lane(lane, LREG_STATUS, 64'h1, 64'h1_006D);
+      expect_lane(lane, LREG_FAIL_WORDS, 64'd0);
+      expect_lane(lane, LREG_WORDS, 64'(sent_before + 3), '1, RULE_AT_MOST);
+      expect_log(lane);
+    endfunction
 
     task automatic rx_reset_burst(input test_t t, input int lanes [3]);
       int sent [3];
@@ -1271,14 +1393,15 @@ package pce_tb_test_pkg;
         bit hit;
         hit = 0;
         foreach (lanes[i]) if (lanes[i] == l) begin
-          check_rx_reset_lane(l, sent[i]);
+          expect_rx_reset_lane(l, sent[i]);
           hit = 1;
         end
         if (!hit) begin
-          check_lane(l, t);
-          check_log(l);
+          expect_results(l, t);
+          expect_log(l);
         end
       end
+      send_queued();
     endtask
 
     task automatic run_rx_reset();
@@ -1307,6 +1430,7 @@ package pce_tb_test_pkg;
 
       // the first word after a reset comes on the 8th edge after release
       set_all_lanes(PAT_PRBS31, 0, 1, 0, 1);
+      send_queued();
       t       = default_test();
       t.op    = 2'd0;
       t.count = 48;
@@ -1332,13 +1456,14 @@ package pce_tb_test_pkg;
         if (l == 2) begin
           lane_result_t r;
           r = lane_expect(2);
-          lane_check(2, LREG_WORDS, 64'(r.words));
-          lane_check(2, LREG_STATUS, status_of(0, 1), 64'h3_00FE);
+          expect_lane(2, LREG_WORDS, 64'(r.words));
+          expect_lane(2, LREG_STATUS, status_of(0, 1), 64'h3_00FE);
         end else begin
-          check_lane(l, t);
+          expect_results(l, t);
         end
-        check_log(l);
+        expect_log(l);
       end
+      send_queued();
     endtask
 
     // ---------------------------------------------------------------- TX reset
@@ -1367,7 +1492,7 @@ package pce_tb_test_pkg;
       wait_test_end();
       if (ca_taken != t.count) fail($sformatf("%0d commands taken, expected %0d", ca_taken, t.count));
       foreach (lanes[i]) begin
-        lane_check(lanes[i], LREG_STATUS, 64'h2, 64'h2);
+        expect_lane(lanes[i], LREG_STATUS, 64'h2, 64'h2);
         if (flush_due[lanes[i]]) fail($sformatf("lane %0d: no tx_flush after its TX reset", lanes[i]));
       end
       for (int l = 0; l < lane_count; l++) begin
@@ -1375,13 +1500,14 @@ package pce_tb_test_pkg;
         hit = 0;
         foreach (lanes[i]) if (lanes[i] == l) hit = 1;
         if (!hit) begin
-          lane_check(l, LREG_STATUS, status_of(0, 1));
+          expect_lane(l, LREG_STATUS, status_of(0, 1));
           if (write_checks[l] - write_checks_base[l] != write_checks_due[l]) begin
             fail($sformatf("lane %0d: %0d written words checked, expected %0d", l,
                            write_checks[l] - write_checks_base[l], write_checks_due[l]));
           end
         end
       end
+      send_queued();
 
       // the next test flushes and pairs every word and WRITE on every lane
       for (int l = 0; l < lane_count; l++) begin
@@ -1427,10 +1553,11 @@ package pce_tb_test_pkg;
       join
       wait_test_end();
       for (int l = 0; l < 4; l++) begin
-        lane_check(l, LREG_STATUS, 64'h1, 64'h1_006D);
-        lane_check(l, LREG_FAIL_WORDS, 64'd0);
+        expect_lane(l, LREG_STATUS, 64'h1, 64'h1_006D);
+        expect_lane(l, LREG_FAIL_WORDS, 64'd0);
       end
-      for (int l = 4; l < lane_count; l++) lane_check(l, LREG_STATUS, 64'h2, 64'h2);
+      for (int l = 4; l < lane_count; l++) expect_lane(l, LREG_STATUS, 64'h2, 64'h2);
+      send_queued();
 
       // lanes 4 to 7 may have read words that were lost with their TX reset
       clear_logs();
@@ -1551,9 +1678,11 @@ package pce_tb_test_pkg;
           logic [63:0] want;
           want = (l == 5 && v == 1) ? 64'b1011 : (v == 0) ? 64'b0111 : 64'b1111;
           if (!t.lanes[l]) want = '0;
-          map_read(l / 4, (l % 4) * 64 + v, value);
-          if (value !== want) fail($sformatf("pass map of lane %0d threshold %0d is %h, expected %h", l, v, value, want));
+          expect_map(l / 4, (l % 4) * 64 + v, want);
         end
+      end
+      send_queued();
+      for (int l = 0; l < lane_count; l++) begin
         if (t.lanes[l] && (vif.phy_dly[l] !== 6'd3 || vif.phy_vref[l] !== 6'd1)) begin
           fail($sformatf("lane %0d PHY pins not at the last point", l));
         end

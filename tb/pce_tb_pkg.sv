@@ -134,6 +134,7 @@ package pce_tb_pkg;
   real    first_word_at  [LANES];
   int     eye_hits       [LANES] = '{default: 0};
   int     staged_count   [LANES] = '{default: 0};
+  int     reads_due      [LANES] = '{default: 0};
   int     write_checks   [LANES] = '{default: 0};
 
   function automatic void clear_log(input int lane);

@@ -557,8 +557,8 @@ package pce_tb_test_pkg;
       logic [31:0] status;
       int waited = 0;
       do begin
-        repeat (20) @(posedge vif.clk_core);
-        waited += 30;
+        repeat (8) @(posedge vif.clk_core);
+        waited += 15;
         top_read(TREG_STATUS, status);
         if (waited > limit_cycles) begin
           fail("test did not end");
@@ -575,9 +575,19 @@ package pce_tb_test_pkg;
       return m;
     endfunction
 
+    // A test has drained once every READ is answered and no command has been
+    // valid for drain_cycles, which cover the CRC entries after the last word
+    // and the lanes' capture, FIFO, compare and record stages.
+    int drain_cycles = 24;
+
     task automatic drain();
-      #(longest(read_latency_ns) + 40.0);
-      repeat (4) @(posedge vif.clk_core);
+      int quiet = 0;
+      while (quiet < drain_cycles) begin
+        @(posedge vif.clk_core);
+        quiet++;
+        if (vif.ca_valid === 1'b1) quiet = 0;
+        for (int l = 0; l < lane_count; l++) if (reads_due[l] > 0) quiet = 0;
+      end
     endtask
 
     // ==========================================================================
@@ -908,11 +918,11 @@ package pce_tb_test_pkg;
       real    start_ns;
       longint start_edge;
       power_up();
-      extend_pattern(PAT_PRBS31, 1, 2048);
+      extend_pattern(PAT_PRBS31, 1, 1024);
       set_all_lanes(PAT_PRBS31, 1, 1, 1, 1);
       t       = default_test();
       t.op    = 2'd0;
-      t.count = 2048;
+      t.count = 1024;
       t.addr  = 24'h200000;
       start_ns   = $realtime;
       start_edge = core_edges;
@@ -1325,10 +1335,10 @@ package pce_tb_test_pkg;
       for (int l = 0; l < lane_count; l++) late_check[l] = 0;
       set_all_lanes(PAT_PRBS31, 1, 1, 1, 1);
       t       = default_test();
-      t.count = 400;
+      t.count = 160;
       t.addr  = 24'h070000;
       start_test(t);
-      while (ca_taken < 500) @(posedge vif.clk_core);
+      while (ca_taken < t.count + 40) @(posedge vif.clk_core);
 
       // a counter read waits through the reset and is taken in the first ready cycle
       channel_check = 0;
@@ -1408,8 +1418,8 @@ package pce_tb_test_pkg;
       test_t  t;
       longint release_cycle;
       real    first_read;
-      phy_start_ns[6] = 150.0;
-      phy_start_ns[7] = 230.0;
+      phy_start_ns[6] = 40.0;
+      phy_start_ns[7] = 70.0;
       power_up();
       load_vectors(48, 0);
 

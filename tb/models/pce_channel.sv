@@ -61,6 +61,7 @@ module pce_channel
         r.due  = ($floor($realtime / ca_slot_ns) + 1.0) * ca_slot_ns + read_latency_ns[LANE];
         r.addr = ca_data[ADDR_BITS-1:0];
         reads.push_back(r);
+        reads_due[LANE] = reads.size();
       end else if (ca_data[39:36] == 4'd2) begin
         write_t wr;
         if (flush_pending[LANE]) begin
@@ -154,6 +155,7 @@ module pce_channel
     if (reads.size() > 0 && reads[0].due <= $realtime && rx_cycle[LANE] >= hold_until[LANE]) begin
       read_t r;
       r     = reads.pop_front();
+      reads_due[LANE] = reads.size();
       valid = 1;
       addr  = r.addr;
       clean = mem[LANE].exists(addr) ? mem[LANE][addr] : '0;

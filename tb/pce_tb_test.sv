@@ -1337,6 +1337,9 @@ package pce_tb_test_pkg;
       t       = default_test();
       t.count = 160;
       t.addr  = 24'h070000;
+
+      // every lane fails once before the reset, so that the reset has a fail to clear
+      for (int l = 0; l < lane_count; l++) inject[l][access_addr(t, 8 + l)] = word_t'(1) << (16 * (l % 4) + l);
       start_test(t);
       while (ca_taken < t.count + 40) @(posedge vif.clk_core);
 
@@ -1356,15 +1359,19 @@ package pce_tb_test_pkg;
       if (value !== 64'd0) fail($sformatf("bin counters read %h in the first cycle after a core reset", value));
       drain();
       channel_check = 1;
+      for (int l = 0; l < lane_count; l++) inject[l].delete();
 
       // every register is back at its reset value
       expect_top(TREG_STATUS, 32'd0);
       expect_top(TREG_TEST_COUNT, 32'd0);
       expect_top(TREG_LANE_EN, 32'd0);
       for (int l = 0; l < lane_count; l++) begin
+        expect_top(TREG_LOG_COUNT + 16'(l), 32'd0);
         expect_lane(l, LREG_CTRL, 64'd0);
         expect_lane(l, LREG_WORDS, 64'd0);
+        expect_lane(l, LREG_FAIL_WORDS, 64'd0);
         expect_lane(l, LREG_STATUS, status_of(0, 0));
+        expect_lane(l, LREG_FIRST_INFO, 64'd0);
       end
       send_queued();
 

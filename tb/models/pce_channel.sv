@@ -51,6 +51,7 @@ module pce_channel
   word_t  staged    [$];
   real    staged_at [$];
   bit     late_seen = 0;
+  bit     ahead_seen = 0;
 
   // ---------------------------------------------------------------- commands
   always @(posedge clk_core) begin
@@ -122,6 +123,13 @@ module pce_channel
         tx_words[LANE]++;
         if (first_word_at[LANE] < 0.0) first_word_at[LANE] = $realtime;
         pair_writes();
+
+        // Write tokens run at most eight ahead of the WRITEs taken, so no
+        // more than eight words can wait for theirs.
+        if (staged.size() > 8 && !ahead_seen) begin
+          ahead_seen = 1;
+          fail($sformatf("lane %0d: %0d words wait for their WRITEs, at most 8 may", LANE, staged.size()));
+        end
       end
       if (late_check[LANE] && !late_seen && writes.size() > 0 && staged.size() == 0 &&
           writes[0].at > late_after[LANE] &&

@@ -27,6 +27,16 @@ step() {
     fi
 }
 
+# A background step writes its exit code and seconds to a status file, which
+# collect reads after the wait.
+background_one() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" >build/ci/$name.log 2>&1
+    echo "$? $((SECONDS - start))" >build/ci/$name.status
+}
+
 collect() {
     local name=$1
     local log=build/ci/$name.log
@@ -46,6 +56,7 @@ collect() {
 # ---------------------------------------------------------------- specification side
 step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
+
 # The function checks build their own simulators and run beside the flows,
 # one after the other and with address randomization off. With it on,
 # sign-off's RTL reader once stopped part-way on the top's sources (58 s in,
@@ -54,33 +65,32 @@ step model_tests   python3 -m pytest -q tests
 # check. With it off, four reads by hand came out alike and whole.
 norandom="setarch $(uname -m) -R"
 function_checks() {
-    background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,mutants -j 3 --out build/signoff/lane-function
-    background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,mutants -j 3 --out build/signoff/top-function
-}
-background_one() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    "$@" >build/ci/$name.log 2>&1
-    echo "$? $((SECONDS - start))" >build/ci/$name.status
+    background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane-function
+    background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function
 }
 function_checks &
 
 # ---------------------------------------------------------------- lane flow
+# Early sign-off reads only the placed DEF, so it runs beside the later
+# stages of its level.
+step lane_place       make place LEVEL=lane
+background_one lane_early signoff run signoff/lane.toml --early build/lane/place.def -j 4 --out build/signoff/lane-early &
 step lane_flow        make flow LEVEL=lane
 step lane_floorplan   make check-floorplan LEVEL=lane CHECK_STAGE=place
-step lane_early       signoff run signoff/lane.toml --early build/lane/place.def --out build/signoff/lane-early
 step lane_result      make check-flow LEVEL=lane CHECK_STAGE=finish
 step lane_equivalence make equivalence LEVEL=lane
 
 # ---------------------------------------------------------------- top flow
+step top_place        make place LEVEL=top
+background_one top_early signoff run signoff/top.toml --early build/top/place.def -j 4 --out build/signoff/top-early &
 step top_flow         make flow LEVEL=top
 step top_floorplan    make check-floorplan LEVEL=top CHECK_STAGE=place
-step top_early        signoff run signoff/top.toml --early build/top/place.def --out build/signoff/top-early
 step top_result       make check-flow LEVEL=top CHECK_STAGE=finish
 step top_equivalence  make equivalence LEVEL=top
 
 wait
+collect lane_early
+collect top_early
 collect lane_function
 collect top_function
 

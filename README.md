@@ -146,10 +146,13 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest.
     scripts/ci.sh
 
 It runs the locked-limit comparison, the reference model's tests, sign-off's
-design, bench and mutant checks at both levels, the flow at full size through
-routing at each level, the floorplan and scan check, early sign-off of each
-placed level, the flow result gate and the equivalence check of each level, and ends
-with a line `N passed, N failed`.
+design, bench, coverage and mutant checks at both levels, the flow at full
+size through routing at each level, the floorplan and scan check, early
+sign-off of each placed level, the flow result gate and the equivalence check
+of each level, and ends with a line `N passed, N failed`. The function checks
+of the two levels run one after the other, beside the flows, and each early
+sign-off runs beside the later stages of its level, so CI takes about as long
+as the function checks.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

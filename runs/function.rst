@@ -219,3 +219,47 @@ The survivors left are these.
   The lane bench reads ``FIRST_INFO`` after a core reset, but every run of
   the top passed with this mutant, so the top needs a read of
   ``FIRST_INFO`` after a core reset that follows a failing word.
+
+Mutant 28 of the top is now caught, as is mutant 4 (write tokens running
+more than eight ahead of the WRITEs), which the earlier ``write_read`` run
+had caught only through its stall pattern (section 5).
+
+5. Bench run time
+=================
+
+Sign-off asks that all runs of one bench take under 40 s together, since
+gate-level runs and mutants repeat them. The top's eleven runs took 50 s in
+signoff-top-3. Three changes to the top bench shorten them, with every run,
+check and case kept (``tb/README.rst``, section 2):
+
+* set-up writes and result reads are queued and sent back to back, and each
+  response is still checked against its packet as it arrives;
+* a test ends once every READ is answered and no command has been valid for
+  24 core cycles, polled every 8 cycles, in place of a fixed drain;
+* the workload reads 1,024 words per lane in place of 2,048, which keeps
+  the 1000 words per 1000 ``rx_clk`` cycles, and the reset runs reset
+  earlier into shorter tests.
+
+Two checks were added at the same time: a channel fails when more than
+eight words wait for their WRITEs, and the core reset run fails one word in
+every lane before the reset and reads ``FIRST_INFO``, ``FAIL_WORDS`` and
+every ``LOG_COUNT`` after it. The eleven runs went from 36.7 to 25.6 us of
+simulated time together.
+
+The following table gives the sum of the simulator's wall time over the
+eleven runs, as its logs print it. The runs shared the machine with other
+sign-off runs, so the figures move with the load.
+
+================================  ===============  ==========  ==========  =======================
+Run                               Commit           Wall (s)    Sim (us)    Load
+================================  ===============  ==========  ==========  =======================
+signoff-top-3                     c54da92          50          36.7        other runs
+main-bench (``--only bench``)     9785c6c          42.9        36.7        a whole sign-off beside
+speed-fn (``--only bench,...``)   44e2150          18.1        25.6        a layout flow beside
+release-1.0, top                  fa81a14          21.4        25.6        its own sign-off (-j 10)
+================================  ===============  ==========  ==========  =======================
+
+In release-1.0 the top's mutants caught 29 of 30 (96.7%) and 17 of 20
+control mutants (85%); the survivors are top 16, 92, 100 and 108 of the
+list above. The lane's bench was not changed (2.1 s, survivor 26).
+

@@ -19,13 +19,13 @@ lane,setup_slack_ns,0.018195
 lane,synth_cells,32725
 lane,timed_endpoints,46303
 lane,wire_length_um,290158
-top,bench_cycles,2985
+top,bench_cycles,1515
 top,bench_errors,0
 top,bench_rx_words_per_kcycle,1000
-top,bench_stop_cycles,7
-top,bench_traffic_end_ns,2271
-top,bench_traffic_start_ns,62
-top,cell_area_um2,7476.41
+top,bench_stop_cycles,6
+top,bench_traffic_end_ns,1161
+top,bench_traffic_start_ns,40
+top,cell_area_um2,7585.9
 top,core_area_um2,253513
 top,die_area_um2,256680
 top,excepted_endpoints,5284
@@ -34,8 +34,8 @@ top,hold_slack_ns,0.003111
 top,max_delays_ns,1.5
 top,multicycles,-1
 top,period_ns,0.7407
-top,power_mw,326.941
-top,setup_slack_ns,0.005868
+top,power_mw,327.106
+top,setup_slack_ns,0.001778
 top,synth_cells,28327
 top,timed_endpoints,50462
-top,wire_length_um,984638
+top,wire_length_um,984122

@@ -302,7 +302,8 @@ def pin_order_section(path, macro, fails):
     misses = []
     rows = 0
     with open(path) as source:
-        for row in csv.DictReader(source):
+        # The file opens with a comment block, which is not part of the table.
+        for row in csv.DictReader(line for line in source if not line.startswith("#")):
             rows += 1
             pin = macro["pins"].get(row["port"])
             if pin is None:

@@ -256,10 +256,10 @@ Run                               Commit           Wall (s)    Sim (us)    Load
 signoff-top-3                     c54da92          50          36.7        other runs
 main-bench (``--only bench``)     9785c6c          42.9        36.7        a whole sign-off beside
 speed-fn (``--only bench,...``)   44e2150          18.1        25.6        a layout flow beside
-release-1.0, top                  fa81a14          21.4        25.6        its own sign-off (-j 10)
+signoff-top-4                     fa81a14          21.4        25.6        its own sign-off (-j 10)
 ================================  ===============  ==========  ==========  =======================
 
-In release-1.0 the top's mutants caught 29 of 30 (96.7%) and 17 of 20
+In signoff-top-4 the top's mutants caught 29 of 30 (96.7%) and 17 of 20
 control mutants (85%); the survivors are top 16, 92, 100 and 108 of the
 list above. The lane's bench was not changed (2.1 s, survivor 26).
 

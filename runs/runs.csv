@@ -24,3 +24,6 @@ lane-008,2026-12-21,983ff78,lane,finish,39469,7241.2,66.7,19.8,0.0,8.0,0,0,"whol
 top-014,2026-12-21,851d764,top,finish,43690,,,-107.1,,1.7,0,,"lane-007 views; setup misses on the bc_* trunk to the end lanes (eco -85.9 ps, sign-off -107.1 ps), shift TX output hold -9.6 ps, static drop 2.37%/2.42%; whole sign-off signoff-top-2 FAIL (slack, gatesim bench fault; DRC and LVS clean); cells are placed instances"
 lane-009,2026-12-21,dda113a,lane,finish,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"outline 127.44 x 95.58 um for 62%; TX strip delayed behind the clk_wd mux in shift mode; whole sign-off signoff-lane-5 OPEN on the tx_flush budget alone, static drop 0.58%; signoff-lane-4 (f6aaf6b, before the delay) OPEN alike at 62.0%, +21.1/+8.0 ps"
 top-015,2026-12-21,c54da92,top,finish,53068,7476.4,,5.9,0.0,3.1,0,0,"lane-009 views with the lane's SPEF; no repair_design after global route; ECO to a 10 ps margin; M7 pairs over the lanes and M8 at 5.4 um, static drop 1.21%/1.28%; whole sign-off signoff-top-3 FAIL on one slew (mended by the ECO of 69db690, top-fix-slack) and on stale pending rows; flat shift hold -26.6 ps at FF"
+top-016,2026-12-21,381920c,top,finish,52269,7585.9,,1.8,0.0,3.1,0,0,"lanes' scan_clk pins 80 ps later (72e4ca6): flat shift hold at FF -26.6 to +6.1 ps; ECO setup repair with 20 ps more clk_core uncertainty: sign-off setup at func SS -8.1 to +1.8 ps (top-hold-slack, top-hold-slack2); cells are placed instances"
+signoff-lane-6,2026-12-21,fa81a14,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"closure: make signoff from a clean clone, SIGNOFF PASS; static drop 0.54%/0.58%; layout of lane-009"
+signoff-top-4,2026-12-21,fa81a14,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"closure: make signoff from a clean clone, SIGNOFF PASS and every own check passes; static drop 1.21%/1.28%; layout of top-016; utilization with the SRAMs"

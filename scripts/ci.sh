@@ -58,15 +58,17 @@ step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
 
 # The function checks build their own simulators and run beside the flows,
-# one after the other and with address randomization off. With it on,
+# the two levels side by side at four jobs each, with address randomization
+# off. With it on,
 # sign-off's RTL reader once stopped part-way on the top's sources (58 s in,
 # no message) and in one read of nine by hand dropped all ten
 # fakeram_256x64 instances, which failed every bench run of the mutant
 # check. With it off, four reads by hand came out alike and whole.
 norandom="setarch $(uname -m) -R"
 function_checks() {
-    background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane-function
-    background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function
+    background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane-function &
+    background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function &
+    wait
 }
 function_checks &
 

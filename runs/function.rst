@@ -257,6 +257,7 @@ signoff-top-3                     c54da92          50          36.7        other
 main-bench (``--only bench``)     9785c6c          42.9        36.7        a whole sign-off beside
 speed-fn (``--only bench,...``)   44e2150          18.1        25.6        a layout flow beside
 signoff-top-4                     fa81a14          21.4        25.6        its own sign-off (-j 10)
+signoff-top-5                     2190781          23.9        25.6        its own sign-off (-j 10)
 ================================  ===============  ==========  ==========  =======================
 
 In signoff-top-4 the top's mutants caught 29 of 30 (96.7%) and 17 of 20

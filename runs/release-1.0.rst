@@ -30,8 +30,8 @@ and are called here by the names in the following table.
 =================  ========  ====================  ====================  ===============
 Run                Commit    Lane sign-off         Top sign-off          Wall time
 =================  ========  ====================  ====================  ===============
-closure            fa81a14   signoff-lane-6        signoff-top-4         13:39 to 15:21
-release-1.0        2190781   signoff-lane-7        signoff-top-5         see section 8
+closure            fa81a14   signoff-lane-6        signoff-top-4         13:39 to 15:20
+release-1.0        2190781   signoff-lane-7        signoff-top-5         15:23 to 17:00
 =================  ========  ====================  ====================  ===============
 
 Commit 2190781 differs from fa81a14 in the hand-off script, which reads
@@ -291,4 +291,34 @@ one model; the manifest says so.
 8. Release run
 ==============
 
-See the end of this record once the release run has finished.
+The release run of commit 2190781, from a fresh clone with an empty
+``build/``, ended as the closure run did:
+
+::
+
+  SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  pass  every lane inside its TX and RX budgets at ss
+  pass  every lane inside its TX and RX budgets at ff
+  pass  SLVT at most 35 % of the logic cells at every level
+  pass  lane and top drops add to at most 3 % on every rail
+
+Every own check of section 2 passed again, with no make error. Every
+figure of both sign-off reports equals the closure run's but sign-off's
+wall time of the RTL bench runs (``rtl_simulation_s``): 2.07 s for the
+lane and 23.9 s for the top, against 2.05 and 21.4 s. The own checks'
+output differs only in the equivalence checker's time stamps, and
+``runs/signoff.csv`` was written with the same figures, so the clone stayed
+clean.
+
+``make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top`` on the release
+build took 65 s, the top's two views included, and passed both folders.
+Each manifest names commit 2190781 with a clean tree and its sign-off run
+with SIGNOFF PASS, and every file that the run read was unchanged. Every
+file's checksum equals that of the closure build's hand-off but the two
+GDS files, whose records are equal apart from the write dates in their
+library and cell headers (compared record by record).
+
+The run took 1 hour 37 minutes: the flows of both levels 8 minutes, the
+lane's sign-off 21, the top's 59 and the own checks 9 (from the times of
+their last files).

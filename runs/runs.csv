@@ -27,3 +27,5 @@ top-015,2026-12-21,c54da92,top,finish,53068,7476.4,,5.9,0.0,3.1,0,0,"lane-009 vi
 top-016,2026-12-21,381920c,top,finish,52269,7585.9,,1.8,0.0,3.1,0,0,"lanes' scan_clk pins 80 ps later (72e4ca6): flat shift hold at FF -26.6 to +6.1 ps; ECO setup repair with 20 ps more clk_core uncertainty: sign-off setup at func SS -8.1 to +1.8 ps (top-hold-slack, top-hold-slack2); cells are placed instances"
 signoff-lane-6,2026-12-21,fa81a14,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"closure: make signoff from a clean clone, SIGNOFF PASS; static drop 0.54%/0.58%; layout of lane-009"
 signoff-top-4,2026-12-21,fa81a14,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"closure: make signoff from a clean clone, SIGNOFF PASS and every own check passes; static drop 1.21%/1.28%; layout of top-016; utilization with the SRAMs"
+signoff-lane-7,2026-12-21,2190781,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"release 1.0: make signoff from a clean clone, SIGNOFF PASS; every figure as signoff-lane-6; static drop 0.54%/0.58%"
+signoff-top-5,2026-12-21,2190781,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.0: make signoff from a clean clone, SIGNOFF PASS and every own check passes; every figure as signoff-top-4 but bench wall time 23.9 s; hand-off of both levels in 65 s"

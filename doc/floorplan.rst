@@ -369,7 +369,7 @@ lane grid now lays M7 pairs with one pair over each lane's middle, and M8
 is at a 5.4 um pitch in place of 8.64 um. On the 1,116 um die this took
 the estimate from 2.23% and 2.26% to 1.21% and 1.28%, with the pass maps'
 single current points worst, and sign-off measured the same 1.21% on VDD
-and 1.28% on VSS (signoff-top-3). M8 carries no signals, and over each
+and 1.28% on VSS (signoff-top-3, and again in signoff-top-5). M8 carries no signals, and over each
 lane the pairs close about 35 fewer M7 tracks than the strip's M7 did.
 
 8. Clock tree
@@ -560,19 +560,24 @@ much drop on VDD and no figure for VSS.
 12. Status
 ==========
 
-On the 127.44 by 95.58 um lane and the lane's views written with its
-extracted wires (run top-015), the top routes with no violation and meets
-setup by 5.9 ps and hold by 3.1 ps in every mode and corner at sign-off
-(signoff-top-3). The earlier misses on the ``bc_*`` trunk and on
-``core_rst_n`` came from the repair after global route, which buffered the
-wires over the lanes for sharper edges and is no longer run. Static drop
-is 1.21% on VDD and 1.28% on VSS, with the pass maps' single current
-points worst. DRC and LVS pass.
+The top is signed off. In the release run of commit 2190781 (``make
+signoff`` from a clean clone), signoff-top-5 ends SIGNOFF PASS on the
+127.44 by 95.58 um lane of signoff-lane-7, which also passes. The top
+routes with no violation and meets setup by 1.8 ps and hold by 3.1 ps in
+every mode and corner at sign-off. Static drop is 1.21% on VDD and 1.28%
+on VSS, with the pass maps' single current points worst, and 1.75% and
+1.87% with the lane's drop added. DRC and LVS pass.
 
-signoff-top-3 failed one slew at the end of a 159 um trunk wire, which the
-ECO of the final commit mends, and it is open on the ``tx_flush`` budget
-and on the lane's OPEN run. Flat timing meets every functional clock and
-misses shift-mode hold by 26.6 ps at FF on the lanes' ``phy_dly`` outputs.
+Flat timing with the lanes' netlists meets every functional clock at SS
+and FF and shift-mode hold by 12.8 ps at SS and 6.1 ps at FF, after the
+lanes' ``scan_clk`` pins were moved 80 ps later (runs/top-016.rst). Every
+lane meets its TX and RX budgets at the top's PHY pins (``make phy-skew``),
+and the top report meets every clock tree target (section 8 gives the
+tree of run top-012; the release run measured 597.0 ps of ``clk_core``
+insertion at the lanes' registers and 30.8 ps of skew over every register
+at SS).
 
-The top is not signed off. Figures that rest on the SRAMs' typical-only
-views are estimates.
+The setup margin lies on the core reset relays to fail logs 0 and 7 at
+the two ends of the die, and the hold margin on the TX window's early side
+(runs/release-1.0.rst, section 4). Figures that rest on the SRAMs'
+typical-only views are estimates.

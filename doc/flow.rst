@@ -350,6 +350,15 @@ which is unchanged. The top's names signoff-top-3 (FAIL), whose
 ``final.def`` and ``final.gds`` differ from the build, which carries the
 slew buffers of the later ECO.
 
+In the closure run of commit fa81a14, ``make handoff
+HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top`` first stopped on the top with
+``KeyError: 'port'``, because the script read the pin order file's comment
+block as its header; commit 2190781 skips that block. The run then wrote
+14 files for the lane and 13 for the top in 53 s, the top's two views
+included, and 20 s once they were written, and the check passed both
+folders. Each manifest names the sign-off run with SIGNOFF PASS, and every
+file that the run read was unchanged (runs/release-1.0.rst, section 7).
+
 10. Layout pictures
 ===================
 
@@ -394,7 +403,7 @@ File                         Level   Area                              um/pixel
 ===========================  ======  ================================  ===========
 
 The pictures were drawn by ``make image LEVEL=lane`` and ``make image
-LEVEL=top`` with the scripts of commit 86b2c62, from the routed lane of run
-lane-009 and the routed top of run top-015 with the ECO of commit 69db690,
-which is the database of run top-fix-slack. ``IMAGE_DEF`` and
-``LANE_VIEWS`` pointed at the build folders of those runs.
+LEVEL=top`` on the build of the closure run of commit fa81a14, whose
+layouts signoff-lane-6 and signoff-top-4 signed off and the release run
+rebuilt. The lane's picture came out the same as the one drawn before from
+run lane-009.

@@ -90,22 +90,22 @@ Port            Frequency  Source                   Uncertainty (ps),     Enters
 ==============  =========  =======================  ====================  ================
 
 The insertion delays inside the engine are given in the following table
-(make top-report on the layout of run top-fix-slack, which is the routed top
-of signoff-top-3 with the final ECO). Arrivals are late ones with the 5%
+(make top-report in the release run of commit 2190781, on the layout
+that signoff-top-5 signed off). Arrivals are late ones with the 5%
 derate, and a lane register's arrival includes the lane's internal delay
 from its timing view.
 
 ==============  ==================================  ================  ================  =====
 Clock           Sinks                               SS (ps)           FF (ps)           Limit
 ==============  ==================================  ================  ================  =====
-``clk_core``    8,103 top registers                 507.7 to 615.3    319.9 to 381.4
-``clk_core``    lane registers, latest              624.6             399.9             640
-``clk_core``    skew over every register            45.6              49.2              120
-``clk_core``    skew over the top's registers       36.3              18.0              60
+``clk_core``    8,103 top registers                 507.0 to 609.0    319.2 to 379.3
+``clk_core``    lane registers, latest              597.0             375.6             640
+``clk_core``    skew over every register            30.8              29.4              120
+``clk_core``    skew over the top's registers       30.8              16.8              60
 ``clk_wd[N]``   lane registers, latest              147.6             91.8              380
 ``rx_clk[N]``   lane registers, latest              292.3             175.5             380
-``scan_clk``    8,103 top registers, shift mode     638.6 to 764.2    404.5 to 477.4
-``scan_clk``    eight lane ``scan_clk`` pins        338.7 to 401.8    211.0 to 258.3
+``scan_clk``    8,103 top registers, shift mode     638.9 to 759.1    404.8 to 476.5
+``scan_clk``    eight lane ``scan_clk`` pins        402.8 to 480.9    250.5 to 293.7
 ==============  ==================================  ================  ================  =====
 
 3.2 clk_core
@@ -283,9 +283,11 @@ link, CA and scan outputs with 4 fF. The budgets of the lane's top-facing
 pins are derived in *Lane timing constraints*, section 4.
 
 At the top's ports, sign-off gave the TX window at least 9.1 ps of setup
-slack and 3.1 ps of hold slack at every corner (signoff-top-3). The
-engine's worst setup path starts at ``ca_ready``, with 5.9 ps of slack at
-SS in the same run, so a ``ca_ready`` later than its budget fails first.
+slack and 3.1 ps of hold slack at every corner (signoff-top-5). The
+engine's worst setup path is internal, from the core reset synchronizer to
+fail logs 0 and 7 (1.8 ps at SS in the same run). The worst input path
+at SS runs from ``tl_in_valid`` to the link's input register (12.9 ps), so
+a tester link input later than its budget is the first port to fail.
 
 7. Scan
 =======
@@ -297,7 +299,7 @@ ASAP7 scan flops have an inverted output alone, so a chain of odd length
 gives out the complement of what was shifted in. The top adds no inverter
 on the way to or from the lanes (run scan-sim-top). The chains are given
 in the following table, from the chain reports of the lane of
-signoff-lane-5 and the top of signoff-top-3.
+signoff-lane-7 and the top of signoff-top-5.
 
 ======================  ============  ======  ========  ===================================
 Chains                  Clock         Flops   Inverted  Note
@@ -343,8 +345,8 @@ VSS    30 + 40i      25 + 40j      168
 M8 at a 5.4 um pitch carries the current to the M9 straps, and M7 takes
 it down to the lanes' M6 straps and to the top's rows (*Kiwano-PCE top
 floorplan*, sections 6 and 7). Sign-off's power analysis of the workload
-gave 326.9 mW for the engine, each lane counted with the 23.3 mW of its
-own run (signoff-top-3, signoff-lane-5). At 0.7 V this is 0.47 A on each
+gave 327.1 mW for the engine, each lane counted with the 23.3 mW of its
+own run (signoff-top-5, signoff-lane-7). At 0.7 V this is 0.47 A on each
 rail, or 2.8 mA per point. It rests on the SRAMs' stated powers of 6 and
 4 mW and is an estimate.
 
@@ -361,10 +363,10 @@ sign-off analyses the drop.
 ==========================  =====  =====  =====  ==============
 Part                        Share  VDD    VSS    Run
 ==========================  =====  =====  =====  ==============
-Lane                        1%     0.54%  0.58%  signoff-lane-5
-Top                         2%     1.21%  1.28%  signoff-top-3
-Lane and top                3%     1.75%  1.86%
-Left to the chip                   1.25%  1.14%
+Lane                        1%     0.54%  0.58%  signoff-lane-7
+Top                         2%     1.21%  1.28%  signoff-top-5
+Lane and top                3%     1.75%  1.87%
+Left to the chip                   1.25%  1.13%
 ==========================  =====  =====  =====  ==============
 
 The sum is pessimistic, because the top's worst drops lie at the pass
@@ -395,14 +397,15 @@ Static drop   0.7 V, workload activity without cell delays,    yes, through the 
 ============  ===============================================  ===================================
 
 ``make flat-timing`` times the top with the eight lanes' own netlists and
-parasitics. It meets every functional clock at SS and FF and misses
-shift-mode hold at FF by 26.6 ps (section 12). The top's own views, which
+parasitics. In the release run it met every functional clock at SS and
+FF (``clk_core`` hold +6.1 ps at FF) and ``scan_clk`` in shift mode
+(hold +12.8 ps at SS and +6.1 ps at FF). The top's own views, which
 the chip times the engine with, rest on the lane's view and the SRAMs'
 views in the same way.
 
 DRC ran on 516 of the top's 2,576 windows, and LVS traced the metal to the
 cells' pins without extracting devices, because the platform has no LVS
-deck (signoff-top-3). The SRAMs are black boxes in both, and the GDS holds
+deck (signoff-top-5). The SRAMs are black boxes in both, and the GDS holds
 no layout for them.
 
 10. Hand-off views
@@ -419,14 +422,18 @@ Database          routed layout of the level, for the layout tool
 GDS               layout, the top's with the lane's GDS and the platform's
                   cells merged in
 LEF               abstract with pins and obstructions
-Liberty           one timing view for each of the slow, typical and fast
-                  corners
+Liberty           one timing view for each sign-off corner, each written
+                  in a session of its own: slow, typical and fast for
+                  the lane, slow and fast for the top (estimates, since
+                  the SRAMs have typical models only)
 Netlist           routed netlist with the scan chains stitched
 SPEF              extracted wires of the routed layout
 SDC               one file for each mode, ``func`` and ``shift``
 Pin order         the PHY and CA slice pin order of section 5.2
 Skew reports      clock, TX window and RX targets of each lane
-Manifest          the list of the files above
+Manifest          the commit, the sign-off run that signed the layout
+                  off with its verdict, and a SHA-256 checksum of each
+                  file
 ================  ==========================================================
 
 11. Two engines
@@ -458,21 +465,25 @@ each other. In the same orientation, the copies keep one bump grid of
 40 um per rail when their origins lie a whole multiple of 40 um apart in x
 and in y, for example 1,120 um apart side by side. The chip then has 136
 chains of at most 2,026 flops, and the two engines draw an estimated
-653.8 mW.
+654.2 mW.
 
 12. Open items
 ==============
 
-The open items of ``signoff/pending`` are given in the following table.
-Neither level has yet passed a whole sign-off run.
+``signoff/pending`` is empty: both levels end SIGNOFF PASS in the release
+run of commit 2190781 (signoff-lane-7 and signoff-top-5), and every own
+check passes. What the chip should still know is given in the following
+table.
 
-=======================  ==========================================  ==============================================
-Item                     Figure                                      Cause
-=======================  ==========================================  ==============================================
-``top_flat_shift_hold``  -26.6 ps of hold at FF in shift mode on     the lanes' configuration registers take
-                         ``phy_dly_6[0]`` and the ``phy_dly``        ``scan_clk`` about 130 ps before the top's
-                         outputs of lanes 1, 2 and 7 (make           reference register in the flat run. Sign-off on
-                         flat-timing on the build of signoff-top-3)  the lanes' views passes the same output hold,
-                                                                     and the gap between the two readings is not
-                                                                     yet explained.
-=======================  ==========================================  ==============================================
+=================================  ==========================================  ==============================================
+Item                               Figure                                      Note
+=================================  ==========================================  ==============================================
+Top setup margin                   +1.8 ps at SS, core reset synchronizer      long reset relays at the two ends of the die;
+                                   to fail logs 0 and 7                        internal, not at a port
+Top hold margin                    +3.1 ps at SS, TX window early side at      set by the lane's launch skew; the chip's PHY
+                                   ``tx_data_5[87]``                           slice must meet the window as specified
+SRAM models                        typical-only views with a 10% derate        every path, power and drop figure that
+                                                                               touches an SRAM is an estimate (section 9)
+DRC coverage                       516 of 2,576 top windows, 36 of 130 lane    sign-off draws the windows; other draws were
+                                   windows                                     not run
+=================================  ==========================================  ==============================================

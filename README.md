@@ -10,104 +10,135 @@ on first fail. It is built in ASAP7 at 1.35 GHz (SS, 0.63 V, 100 C) as two
 levels: the lane partition `pce_lane`, hardened once and placed eight times,
 and the top `pce_top` with its 14 SRAMs.
 
-![Routed top: eight lanes on the south edge, SRAMs and top logic above](doc/images/top_routed.png)
+![Routed top: the eight lanes along the south edge, the SRAMs and the top's logic above them](doc/images/top_routed_small.png)
+
+The routed top, drawn from the layout of release 1.0
+(`doc/images/top_routed.png` at 2400 pixels, `doc/images/lane_routed.png`
+for the lane).
 
 ## Status
 
-The design is **not signed off**. Both levels are built by `make` from a
-clean checkout, routed to GDS at full size with no router violation, and
-have been through a whole sign-off run at the lane outline of 127.44 by
-95.58 um, which the frozen RTL's cells fill to 62% (runs/lane-009.rst).
+**Both levels are signed off.** Release 1.0 is commit 2190781. One `make
+signoff` from a clean clone of it, with `build/` empty, ends **SIGNOFF
+PASS** at `lane` and at `top`, and every one of the project's own checks
+passes (section Release 1.0 below, `runs/release-1.0.rst`).
 
-The lane's whole run (signoff-lane-5, commit dda113a, whose lane layout is
-that of the final commit) ends **SIGNOFF OPEN**: every group passes,
-static drop included (0.58% against its 1% share), but for one pending
-item. The locked TX window names `tx_data*` and `tx_valid*` only, so
-`tx_flush`, which is constrained in the same window, has no budget that
-sign-off accepts (see `signoff/pending`).
+Nothing is open in `signoff/pending`. What stays open lies outside the
+sign-off verdicts: CI time against its 30-minute aim, and the thin top
+margins of +1.8 ps setup and +3.1 ps hold, which are positive at every
+corner (section Open items).
 
-The top's whole run (signoff-top-3, commit c54da92) ends **SIGNOFF
-FAIL**. It passes slack in every mode and corner (setup +5.9 ps, hold
-+3.1 ps), static drop (1.21% VDD, 1.28% VSS against 2%), gate-level runs,
-DRC (516 windows), LVS, macros, equivalence, design, bench, mutants,
-coverage, crossings, power, grid, routing, corners, parasitics, clocks,
-constrained, exceptions and placement. It fails electrical on one slew
-(331.4 ps against 320 ps at SS, at the end of a 159 um trunk wire), which
-the ECO of the final commit mends with a buffer halfway along (sign-off
-slack and electrical passed on that ECO, run top-fix-slack, and on a
-clean-clone build of the final commit, run head-slack), and it fails
-gatesim and ir only on pending rows that those groups no longer need,
-which the final commit removes. It is open on the `tx_flush` budget and on
-levels, since the lane's run is OPEN. A whole run of the final commit has
-not been made.
-
-The top now closes timing on views of the lane written with its extracted
-wires. The repair after global route no longer buffers the wires over the
-lanes, which had taken setup from -114.8 to -792.4 ps before the timing
-repair (runs/top-015.rst), and the TX strip of the lane shifts on a delayed
-`scan_clk` so that the top's TX ports keep their output hold in shift mode
-(runs/lane-009.rst).
-
-The RTL is frozen at commit cc8cfa8 (section below). Every open sign-off
-item and every miss of the project's own checks stands in
-`signoff/pending` with its figure and cause. The bench run time, which no
-check judges, is open in the table below.
-
-The following table gives the targets against the measured results. Each
-figure names the run that made it. signoff-lane-5 ran at commit dda113a
-and signoff-top-3 at commit c54da92; the lane skew report, flat timing and
-the top's layout report ran on the same builds. The final commit differs
-from c54da92 in the top's ECO (and in CI, records and documents), whose
-slew buffers were checked by sign-off
-slack and electrical on the same routed top (run top-fix-slack) and on a
-clean-clone build of the final commit (run head-slack, setup +5.9 ps,
-hold +3.1 ps). The run
-records in `runs/` hold the reports behind them. Figures that rest on the
-SRAMs' typical-only models are estimates.
+The table gives the targets against the measured results. Every figure
+comes from the release run of commit 2190781: the sign-off runs
+signoff-lane-7 and signoff-top-5 and the own checks of the same `make
+signoff` (lane skew report, flat timing, top report, PHY skew, Vt mix,
+static drop sum). The closure run of commit fa81a14 (signoff-lane-6 and
+signoff-top-4), which built the same layouts, gave the same figures but
+the bench's wall time (top 21.4 s).
+Figures that rest on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane placed instances | about 34,000 | 40,411 placed, 32,725 synthesized cells (`BINS_PER_PIN` = 1) | signoff-lane-5 |
-| Lane outline / cell area / utilization | 62% | 127.44 x 95.58 um, 7,340 um2, 63.1% without fill (62.0% before the TX shift delay, signoff-lane-4) | signoff-lane-5, lane skew report |
-| Lane setup / hold, sign-off, every mode and corner | 0 ps | +18.2 ps (SS) / +7.2 ps (FF) | signoff-lane-5 |
-| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +20.4 / +20.3 ps | lane skew report on signoff-lane-5's build |
-| TX data-to-tx_fclk skew (SS) | within +-60 ps | -24.9 to -7.3 ps | lane skew report |
-| clk_wd insertion at TX launch flops / along the strip | about 130 ps / 10 ps | 118.5 / 5.2 ps | lane skew report |
-| rx_clk insertion at capture flops | about 300 ps, 380 at most | 278.6 ps mean, 281.2 latest | lane skew report |
-| RX capture-flop skew | 60 ps | 5.7 ps | lane skew report |
-| RX pin-to-flop spread | under 60 ps | 25.4 ps | lane skew report |
+| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-7 |
+| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-5 |
+| Lane placed instances | about 34,000 | 40,411 placed, 32,725 synthesized cells | signoff-lane-7 |
+| Lane outline / cell area / utilization | at most 12,181 um2 / 62% | 127.44 x 95.58 um (12,180.7 um2), 7,340.3 um2, 63.1% without fill | signoff-lane-7 |
+| Lane setup / hold, every mode and corner | 0 ps | +18.2 ps (func SS) / +7.2 ps (shift FF) | signoff-lane-7 |
+| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +20.4 / +20.3 ps | lane skew report |
+| TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -24.9 to -7.3 ps | lane skew report |
+| clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 118.5 / 5.2 ps | lane skew report |
+| rx_clk insertion at capture flops (lane) | 260 to 380 ps | 278.6 ps mean, 281.2 latest | lane skew report |
+| RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 5.7 / 25.4 ps | lane skew report |
 | clk_core in the lane: insertion / skew | 250 / 60 ps | 202.7 / 17.6 ps | lane skew report |
 | Gray pointer bit spread | 500 ps | 60.2 ps (TX read pointer) | lane skew report |
-| SLVT share of lane instances | 35% | 6.8% | lane skew report |
-| Lane static drop | 1% per rail | 0.58% | signoff-lane-5 |
-| Lane M6 tracks left to the top | a third, 498 of 1,493 | 498 | floorplan check, lane-009 |
-| Lane equivalence, final netlist to RTL | proof | proved | signoff-lane-5, make equivalence |
-| Top placed instances (own) | about 30,000 | 53,068 after routing, including 5,280 PHY port buffers, the clock trees and repair; 28,327 synthesized cells | signoff-top-3 |
-| Top own cell area | none given | 7,476 um2, without fill, decap and taps | signoff-top-3 |
-| Top setup / hold, sign-off, every mode and corner | 0 ps | +5.9 ps (SS) / +3.1 ps | signoff-top-3 |
-| clk_core insertion at lane registers / skew block-wide | 640 / 120 ps | 624.6 / 45.6 ps (SS) | top-report on signoff-top-3's build |
-| Channels between lanes | 12 um | 11.664 um | top-report |
-| Top static drop | 2% per rail | 1.21% VDD, 1.28% VSS | signoff-top-3 |
-| Top equivalence, final netlist to RTL | proof | proved (lanes and SRAMs compared at their pins) | signoff-top-3, make equivalence on its build |
-| Flat timing, top with eight lanes | 0 ps | every functional clock met at SS and FF; shift-mode hold -26.6 ps at FF on the lanes' `phy_dly` outputs (open) | make flat-timing on signoff-top-3's build |
-| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-5 (workload run) |
-| Stop on first fail | 7 core cycles | 7 (upper bound) | top-closure-fn2 (stop run) |
-| Bench run time, all runs of one bench | under 40 s | top 50 s in signoff-top-3 on a loaded machine, 40 s in signoff-top-2 (open) | signoff-top-3 |
-| Mutants caught, all / control (top) | 85% / 70% | 96.7% / 85% | signoff-top-3 |
-| Mutants caught, all / control (lane) | 85% / 70% | 96.7% / 100% | signoff-lane-5 |
-| Coverage, lines / branches (lane) | 90% / 90% | 100% / 99.4% | signoff-lane-5 |
-| Coverage, lines / branches (top) | 90% / 90% | 99.5% / 97.9% | signoff-top-3 |
+| Lane static drop, VDD / VSS | 1% | 0.54% / 0.58% | signoff-lane-7 |
+| Lane M6 tracks left to the top | a third, 498 of 1,493 | 498 | floorplan check (lane-009) |
+| Top own placed instances | about 30,000 | 52,269 placed, including 5,280 PHY port buffers, the clock trees and repair; 28,327 synthesized cells | signoff-top-5 |
+| Top outline / own cell area | at most 256,680 um2 | 1,116 x 230 um (256,680 um2), 7,585.9 um2 without fill, decap and taps | signoff-top-5 |
+| Top setup / hold, every mode and corner | 0 ps | +1.8 ps (func SS) / +3.1 ps (func SS); +17.6 / +6.2 ps at FF | signoff-top-5 |
+| clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 597.0 / 30.8 ps | top report |
+| Channels between lanes | 12 um | 11.664 um | top report |
+| Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -28.9 to -10.2 ps (worst lane 5) | PHY skew report |
+| Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 24.4 ps (lane 5) / 5.7 ps (lane 0) | PHY skew report |
+| Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 313.0 ps (lane 0) / 146.1 ps (lane 5) | PHY skew report |
+| Top static drop, VDD / VSS | 2% | 1.21% / 1.28% (estimate: SRAM power as stated) | signoff-top-5 |
+| Static drop, lane and top added, VDD / VSS | 3% | 1.752% / 1.866% | ir-drop sum of signoff-lane-7 and signoff-top-5 |
+| SLVT share: lane / top's own cells / whole block | 35% | 7.0% / 13.5% / 7.9% | Vt mix |
+| Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +13.4 ps setup (SS), +6.1 ps hold (FF) | flat timing |
+| Flat timing, shift | 0 ps | scan_clk hold +12.8 ps (SS), +6.1 ps (FF) | flat timing |
+| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-7, signoff-top-5, make equivalence |
+| Scan chains shift and capture / reset in four states | all | lane 8 chains, top 68 chains; every control output known after reset | scan-sim, reset-sim |
+| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-7, signoff-top-5 |
+| Stop on first fail | 7 core cycles | 6 | signoff-top-5 (goals) |
+| Bench run time, all runs of one bench | under 40 s | top 23.9 s, lane 2.1 s (the simulator's wall time, with sign-off's ten jobs beside it); top 50 s before the bench was shortened (signoff-top-3) | signoff-top-5, signoff-lane-7 |
+| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-7, signoff-top-5 |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.5% / 97.9% | signoff-lane-7, signoff-top-5 |
+| Power, workload, TT | none given | lane 23.29 mW; engine 327.1 mW with each lane at its own figure (estimate: SRAM power as stated) | signoff-lane-7, signoff-top-5 |
 
-The run table is `runs/runs.csv`. The sign-off figures of signoff-lane-5
-and signoff-top-3 are in `runs/signoff.csv`, written by `signoff run
---record`. The records beside them give the failing paths, the causes and
-the fixes. The latest layout pictures are `doc/images/lane_routed.png` and
-`doc/images/top_routed.png`, and `doc/top_phy_pins.csv` is the PHY pin
-order that `make top-report` writes from the routed top. `make handoff`
-collects each level's database, GDS, LEF, Liberty, netlist, SPEF and SDC
-with the pin order and skew reports into `build/handoff/`, each folder with
-a manifest of its commit, sign-off run and checksums (`doc/flow.rst`,
-section 9).
+The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the figures
+that `signoff run --record` wrote in the release run. `runs/release-1.0.rst`
+gives every verdict, the paths that set the margins, and a before-and-after
+table against the last whole runs before closure (signoff-lane-5 and
+signoff-top-3); the records before it give the failing paths, causes and
+fixes. `doc/top_phy_pins.csv` is the PHY pin order that `make top-report`
+writes from the routed top, and `doc/integration.rst` is the integration
+guide.
+
+## Release 1.0
+
+| Item | Release 1.0 |
+|---|---|
+| Commit | 2190781 |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty |
+| Lane | SIGNOFF PASS (signoff-lane-7); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
+| Top | SIGNOFF PASS (signoff-top-5); not applicable: frozen, antenna, rebuilt, faults, record |
+| Own checks | flow gate, scan flush, four-state reset, equivalence (both levels), lane skew, flat timing, top report, PHY skew, Vt mix, static drop sum: all pass |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top` after `make signoff`: 65 s on the release build, both folders checked |
+
+`make handoff` writes one folder per level under `build/handoff/`, each
+with a `manifest.txt` that names the commit, the sign-off run with its
+verdict, and a SHA-256 checksum of every file. Nothing in them is
+committed.
+
+| File | `pce_lane` | `pce_top` |
+|---|---|---|
+| Routed database, DEF | pce_lane.odb, pce_lane.def | pce_top.odb, pce_top.def |
+| GDS | pce_lane.gds | pce_top.gds, with the lanes' and the cells' layouts merged (SRAMs are black boxes) |
+| LEF abstract | pce_lane.lef (northern third of M6 open) | pce_top.lef (M1 to M7 blocked, M8 only by the supply straps, M9 open but for the pins) |
+| Liberty | pce_lane_slow.lib, pce_lane_typical.lib, pce_lane_fast.lib | pce_top_slow.lib, pce_top_fast.lib (estimates: SRAMs typical only) |
+| Netlist, SPEF | pce_lane.v, pce_lane.spef | pce_top.v, pce_top.spef |
+| SDC per mode | lane_common.sdc, lane_func.sdc, lane_shift.sdc | top_func.sdc, top_shift.sdc |
+| Pin order | - | top_phy_pins.csv |
+| Skew reports | skew_ss.rpt, skew_ff.rpt (at the lane's pins) | phy_skew_ss.rpt, phy_skew_ff.rpt (per lane at the top's PHY pins) |
+
+What was not run or is an estimate:
+
+- The SRAMs have typical-only Liberty, used at every corner with a 10%
+  derate, a stated power and no layout. Every path, power and drop figure
+  that touches them is an estimate, and the GDS holds them as black boxes.
+- One set of RC rules serves the slow and the fast corner, so one SPEF
+  serves both.
+- The kit has no LVS deck: LVS traced the metal to the cells' pins and
+  extracted no device. DRC ran on 36 of the lane's 130 windows and 516 of
+  the top's 2,576.
+- Static drop is static, with ideal supplies at the bump points of the top
+  and at the lane's M6 pin shapes; glitch power is left out.
+- Equivalence and sign-off's netlist comparison hold `scan_en` and
+  `scan_mode` at 0; the scan chains are checked by the project's own scan
+  simulation.
+
+## Open items
+
+- CI time. The clean-clone CI run of commit 57582ba took about 55 minutes
+  on a loaded machine, against the aim of 30. CI now runs each level's
+  early sign-off beside its later stages and the function checks beside
+  the flows; its time on a clean machine is in the CI record of this
+  release (section Test command).
+- Thin margins at the top: +1.8 ps setup on the reset relays to fail logs
+  0 and 7, and +3.1 ps hold on the TX window's early side at lane 5
+  (`runs/release-1.0.rst`, section 4). Both are positive at every corner.
+- Mutant survivors: lane 26, top 16, 92, 100 and 108, each with its reason
+  in `runs/function.rst`, section 4.
 
 ## RTL freeze
 
@@ -132,10 +163,18 @@ lane's views:
     make flow LEVEL=top      # the top, with the lanes as hardened blocks
     make signoff             # both levels through sign-off and the project's own checks
 
+`make signoff` took 1 hour 37 minutes from an empty `build/` in the
+release run: the flows of both levels 8 minutes, the lane's sign-off 21,
+the top's 59 and the own checks 9. After it,
+
+    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of both levels, about a minute (65 s)
+    make image LEVEL=top                                      # layout pictures into doc/images
+
 `build/` holds every product, and nothing in it is committed. The project's
 own checks are `make check-floorplan`, `check-flow`, `skew`, `scan-sim`,
-`reset-sim`, `equivalence`, `flat-timing` and `top-report`, each with a
-`-case` target that shows it failing on a faulty input.
+`reset-sim`, `equivalence`, `flat-timing`, `top-report`, `phy-skew`,
+`vt-mix`, `ir-drop` and `handoff-check`, each with a `-case` target that
+shows it failing on a faulty input (`handoff-case` for the hand-off).
 
 ## Tools
 
@@ -154,9 +193,9 @@ design, bench, coverage and mutant checks at both levels, the flow at full
 size through routing at each level, the floorplan and scan check, early
 sign-off of each placed level, the flow result gate and the equivalence check
 of each level, and ends with a line `N passed, N failed`. The function checks
-of the two levels run one after the other, beside the flows, and each early
-sign-off runs beside the later stages of its level, so CI takes about as long
-as the function checks.
+of the two levels run side by side at four jobs each, beside the flows, and
+each early sign-off runs beside the later stages of its level, so CI takes
+about as long as the longer of the two function checks.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

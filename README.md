@@ -42,7 +42,7 @@ Figures that rest on the SRAMs' typical-only models are estimates.
 | Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-7 |
 | Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-5 |
 | Lane placed instances | about 34,000 | 40,411 placed, 32,725 synthesized cells | signoff-lane-7 |
-| Lane outline / cell area / utilization | at most 12,181 um2 / 62% | 127.44 x 95.58 um (12,180.7 um2), 7,340.3 um2, 63.1% without fill | signoff-lane-7 |
+| Lane outline / cell area / utilization | at most 12,181 um2 / 62% | 127.44 x 95.58 um (12,180.7 um2), 7,340.3 um2; the outline holds the frozen RTL's cells at 61.9%, and the routed lane with its hold buffers at 63.1% without fill (skew report band 55 to 66%) | signoff-lane-7 |
 | Lane setup / hold, every mode and corner | 0 ps | +18.2 ps (func SS) / +7.2 ps (shift FF) | signoff-lane-7 |
 | TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +20.4 / +20.3 ps | lane skew report |
 | TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -24.9 to -7.3 ps | lane skew report |

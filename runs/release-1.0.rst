@@ -74,11 +74,11 @@ The project's own checks of the same make run all passed:
   flow check of lane at finish: 0 failures
   SCAN SIM PASS lane: 8 chains shift at their reported lengths and hold all 11351 scan flops
   RESET SIM PASS lane: 6287 registers known after reset, 5064 without reset unknown as allowed
-  eqcheck: Verdict: EQUIVALENT (exit 0)                                      (lane)
+  make equivalence LEVEL=lane   Verdict: EQUIVALENT (exit 0)
   flow check of top at finish: 0 failures
   SCAN SIM PASS top: 68 chains shift at their reported lengths and hold all 98911 scan flops
   RESET SIM PASS top: 55421 registers known after reset, 43490 without reset unknown as allowed
-  eqcheck: Verdict: EQUIVALENT (exit 0)                                      (top)
+  make equivalence LEVEL=top    Verdict: EQUIVALENT (exit 0)
   make skew LEVEL=lane          every line pass at SS and FF
   make flat-timing              pass  every clock met at SS and FF   (func and shift)
   make top-report               pass  every target met               (SS and FF, both modes)
@@ -307,7 +307,7 @@ Every own check of section 2 passed again, with no make error. Every
 figure of both sign-off reports equals the closure run's but sign-off's
 wall time of the RTL bench runs (``rtl_simulation_s``): 2.07 s for the
 lane and 23.9 s for the top, against 2.05 and 21.4 s. The own checks'
-output differs only in the equivalence checker's time stamps, and
+output differs only in the equivalence check's time stamps, and
 ``runs/signoff.csv`` was written with the same figures, so the clone stayed
 clean.
 

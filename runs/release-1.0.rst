@@ -322,3 +322,14 @@ library and cell headers (compared record by record).
 The run took 1 hour 37 minutes: the flows of both levels 8 minutes, the
 lane's sign-off 21, the top's 59 and the own checks 9 (from the times of
 their last files).
+
+9. CI
+=====
+
+``.ci/run`` in a fresh clone of commit edac030, with ``build/`` a link to
+an empty folder and HOME an empty folder, took 20 min 32 s and ended
+``16 passed, 0 failed``. The longest steps were the top's function checks
+(1,225 s, beside the flows), the top's flow (248 s) and its early sign-off
+(285 s, beside the top's later stages). The clean-clone run of commit
+57582ba, with the function checks in turn and the early runs in the flow's
+chain, took about 55 minutes on a loaded machine.

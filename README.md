@@ -24,9 +24,9 @@ PASS** at `lane` and at `top`, and every one of the project's own checks
 passes (section Release 1.0 below, `runs/release-1.0.rst`).
 
 Nothing is open in `signoff/pending`. What stays open lies outside the
-sign-off verdicts: CI time against its 30-minute aim, and the thin top
-margins of +1.8 ps setup and +3.1 ps hold, which are positive at every
-corner (section Open items).
+sign-off verdicts: the thin top margins of +1.8 ps setup and +3.1 ps
+hold, which are positive at every corner, and the mutant survivors, each
+with its reason (section Open items).
 
 The table gives the targets against the measured results. Every figure
 comes from the release run of commit 2190781: the sign-off runs
@@ -129,16 +129,18 @@ What was not run or is an estimate:
 
 ## Open items
 
-- CI time. The clean-clone CI run of commit 57582ba took about 55 minutes
-  on a loaded machine, against the aim of 30. CI now runs each level's
-  early sign-off beside its later stages and the function checks beside
-  the flows; its time on a clean machine is in the CI record of this
-  release (section Test command).
 - Thin margins at the top: +1.8 ps setup on the reset relays to fail logs
   0 and 7, and +3.1 ps hold on the TX window's early side at lane 5
   (`runs/release-1.0.rst`, section 4). Both are positive at every corner.
 - Mutant survivors: lane 26, top 16, 92, 100 and 108, each with its reason
   in `runs/function.rst`, section 4.
+
+CI time, open before, is met: a clean-clone run of `.ci/run` at commit
+edac030 with an empty HOME took 20 min 32 s and ended `16 passed, 0
+failed`, against the aim of 30 minutes (55 minutes for commit 57582ba,
+with the function checks in turn and the early sign-off runs in the flow's
+chain). The top bench's run time, also open before, is 23.9 s against 40 s
+(table above).
 
 ## RTL freeze
 
@@ -195,7 +197,9 @@ sign-off of each placed level, the flow result gate and the equivalence check
 of each level, and ends with a line `N passed, N failed`. The function checks
 of the two levels run side by side at four jobs each, beside the flows, and
 each early sign-off runs beside the later stages of its level, so CI takes
-about as long as the longer of the two function checks.
+about as long as the longer of the two function checks: 20 min 32 s in a
+clean clone of commit edac030 with an empty HOME (top function checks
+1,225 s, top flow 248 s).
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

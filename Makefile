@@ -136,8 +136,12 @@ check-floorplan-case:
 	else echo "the floorplan check failed the faulty layout, as it must"; fi
 
 # ---------------------------------------------------------------- hand-off
-# The finish stage writes final.odb, final.def, final.v and final.spef.
+# The finish stage writes final.odb, final.def, final.v and final.spef. An
+# ECO build (ECO_STAGE set) makes them in its own stage, flow/common/eco1.mk.
+ECO_STAGE ?=
+ifeq ($(ECO_STAGE),)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/finish.odb ;
+endif
 
 # One timing view per corner, each in a session of its own, and the LEF
 # abstract from the slow session. The top's sign-off reads the lane's
@@ -173,7 +177,9 @@ gds: $(BUILD)/final.gds
 
 ifneq ($(wildcard flow/$(LEVEL)/gds.py),)
 # The finish stage merges this level's GDS with its own script.
+ifeq ($(ECO_STAGE),)
 $(BUILD)/final.gds: $(BUILD)/finish.odb ;
+endif
 else
 # GDS: the platform's cell layouts merged into the routed DEF by KLayout.
 # The technology file names its LEFs relative to the DEF's real folder,
@@ -199,6 +205,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 endif
 
 include flow/common/handoff.mk
+include flow/common/eco1.mk
 
 # ---------------------------------------------------------------- pictures
 # The level's picture script draws each of IMAGES into

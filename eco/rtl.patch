@@ -76,21 +76,22 @@
    input  logic [WORD_BITS-1:0]  fail_map,
    input  logic [WORD_BITS-1:0]  first_word,
    input  logic [63:0]           first_info,
-@@ -76,6 +77,13 @@
+@@ -76,6 +77,14 @@
      endcase
    end
  
 +  // Release 1.1: EDC_FAIL_WORDS reaches the response register through a term
-+  // of its own, which is 0 at every other address and without a read, where
-+  // the read multiplexer gives 0 at this address.
++  // of its own, ORed into the register's input. The term is 0 in reset,
++  // without a read and at every other address, and the read multiplexer
++  // gives 0 at this address, so the OR changes nothing else.
 +  (* keep *) logic [47:0] edc_read_term;
 +
-+  assign edc_read_term = (read_request && read_address == LREG_EDC_FAIL_WORDS) ? edc_fail_words : '0;
++  assign edc_read_term = (!reset && read_request && read_address == LREG_EDC_FAIL_WORDS) ? edc_fail_words : '0;
 +
    // ---------------------------------------------------------------- response buffer
    // A response waits here while records take the bus, at most three cycles.
    logic        response_pending;
-@@ -90,7 +98,7 @@
+@@ -90,7 +99,7 @@
        response         <= '0;
      end else if (read_request) begin
        response_pending <= 1'b1;

@@ -219,10 +219,12 @@ IMAGES_lane        = lane_routed
 IMAGES_top         = top_routed top_routed_small top_routed_lane3 top_placed
 IMAGES             ?= $(IMAGES_$(LEVEL))
 
+IMAGE_SCRIPT       ?= flow/$(LEVEL)/image.tcl
+
 image: $(IMAGE_DEF)
 	@mkdir -p $(IMAGE_WORK) && rm -f $(IMAGE_WORK)/*.png
 	IMAGE_DEF=$(IMAGE_DEF) IMAGE_DIR=$(IMAGE_WORK) QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -no_splash -exit flow/$(LEVEL)/image.tcl > $(IMAGE_WORK)/image.log 2>&1 \
+	openroad -no_init -no_splash -exit $(IMAGE_SCRIPT) > $(IMAGE_WORK)/image.log 2>&1 \
 	  || { tail -20 $(IMAGE_WORK)/image.log; exit 1; }
 	@! grep "GUI-0014" $(IMAGE_WORK)/image.log || { echo "the viewer has no such display control"; exit 1; }
 	@for name in $(IMAGES); do \
@@ -370,8 +372,9 @@ check-flow-case:
 	else grep FAIL $(BUILD)/logs/check_flow_case.log; echo "the flow gate failed the faulty layout, as it must"; fi
 
 # ---------------------------------------------------------------- sign-off of every level
-# Both levels from their sources to GDS, then sign-off and the project's own
-# checks. Every step runs, and the target fails if any of them fails.
+# Both levels from their sources to GDS and the ECO on them, then sign-off of
+# the release and ECO configurations and the project's own checks of both.
+# Every step runs, and the target fails if any of them fails.
 # Sign-off's own jobs don't change the layouts, which stay at NUM_THREADS.
 # It runs with address randomization off, as in CI (see the README).
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -381,9 +384,12 @@ SIGNOFF_RUN   = setarch $$(uname -m) -R signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF
 signoff:
 	$(MAKE) flow LEVEL=lane
 	$(MAKE) flow LEVEL=top
+	$(MAKE) eco
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/lane.toml || status=1; \
 	$(SIGNOFF_RUN) signoff/top.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/lane_eco1.toml || status=1; \
+	$(SIGNOFF_RUN) signoff/top_eco1.toml || status=1; \
 	for level in lane top; do \
 	  $(MAKE) check-flow LEVEL=$$level CHECK_STAGE=finish || status=1; \
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
@@ -396,6 +402,7 @@ signoff:
 	$(MAKE) phy-skew LEVEL=top || status=1; \
 	$(MAKE) vt-mix LEVEL=top || status=1; \
 	$(MAKE) ir-drop LEVEL=top || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- integration

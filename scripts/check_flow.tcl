@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
 verdict ${level}_flow_supply [expr {$open_supply == 0}] "$open_supply supply pins off their net"
 
 # ---------------------------------------------------------------- routing
-if {$stage in {route eco finish final}} {
+if {$stage in {route eco finish final eco1}} {
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -93,10 +93,11 @@ if {$stage in {route eco finish final}} {
     verdict ${level}_flow_routed [expr {$unrouted == 0}] "$unrouted signal nets without wires"
 
     # the router's own marker files of the last routing stages
-    # the eco stage's markers stand for the route stage's where it ran
+    # the eco stage's markers stand for the route stage's where it ran, and
+    # a functional ECO's last route for both
     set markers 0
     set seen 0
-    foreach name {route_drc.rpt eco_drc.rpt} {
+    foreach name {route_drc.rpt eco_drc.rpt eco1_drc.rpt eco1_repair_drc.rpt} {
         set file $build/reports/$name
         if {![file exists $file]} continue
         set seen 1

@@ -56,6 +56,7 @@ collect() {
 # ---------------------------------------------------------------- specification side
 step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
+step eco_sources   make eco-src
 
 # The function checks build their own simulators and run beside the flows,
 # the two levels side by side at four jobs each, with address randomization
@@ -68,6 +69,7 @@ norandom="setarch $(uname -m) -R"
 function_checks() {
     background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane-function &
     background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function &
+    background_one eco_lane_function $norandom signoff run signoff/lane_eco1.toml --only lock,design,bench -j 2 --out build/signoff/lane_eco1-function &
     wait
 }
 function_checks &
@@ -82,6 +84,11 @@ step lane_floorplan   make check-floorplan LEVEL=lane CHECK_STAGE=place
 step lane_result      make check-flow LEVEL=lane CHECK_STAGE=finish
 step lane_equivalence make equivalence LEVEL=lane
 
+# ---------------------------------------------------------------- ECO lane
+# The functional ECO on the routed lane, and its flow gate
+step eco_lane         make eco-lane
+step eco_lane_result  make check-flow LEVEL=lane BUILD=build/lane_eco1 ECO_STAGE=eco1 CHECK_STAGE=eco1
+
 # ---------------------------------------------------------------- top flow
 step top_place        make place LEVEL=top
 background_one top_early signoff run signoff/top.toml --early build/top/place.def -j 4 --out build/signoff/top-early &
@@ -89,12 +96,15 @@ step top_flow         make flow LEVEL=top
 step top_floorplan    make check-floorplan LEVEL=top CHECK_STAGE=place
 step top_result       make check-flow LEVEL=top CHECK_STAGE=finish
 step top_equivalence  make equivalence LEVEL=top
+step eco_top          make eco-top
+step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1
 
 wait
 collect lane_early
 collect top_early
 collect lane_function
 collect top_function
+collect eco_lane_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

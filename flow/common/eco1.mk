@@ -26,7 +26,14 @@ RELEASE_TOP   = build/top
 ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f))
 ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f rtl/top/files.f))
 
-.PHONY: eco eco-src eco-lane eco-top eco-checks
+.PHONY: eco eco-src eco-lane eco-top eco-checks eco-compare eco-compare-case eco-image
+
+# Builds that make handoff collects for each release
+HANDOFF_BUILD_1.0_lane =
+HANDOFF_BUILD_1.0_top  =
+HANDOFF_BUILD_1.1_lane = BUILD=$(ECO_LANE) ECO_STAGE=$(ECO_NAME)
+HANDOFF_BUILD_1.1_top  = BUILD=$(ECO_TOP) ECO_STAGE=$(ECO_NAME) LANE_VIEWS=$(ECO_LANE) \
+                         PIN_ORDER=$(ECO_TOP)/reports/top_phy_pins.csv
 
 # ---------------------------------------------------------------- patched sources
 # The patches are applied to a fresh copy, which is then synchronized by
@@ -52,10 +59,22 @@ eco: eco-src
 # flow makes them.
 ECO_LANE_ARGS = LEVEL=lane BUILD=$(ECO_LANE) ECO_STAGE=$(ECO_NAME) RTL_FILES="$(ECO_LANE_RTL)"
 
-eco-lane:
+eco-lane: eco-src
 	$(MAKE) flow LEVEL=lane
 	$(MAKE) $(ECO_LANE)/synth.v $(ECO_LANE_ARGS)
 	$(MAKE) $(ECO_LANE)/final.odb views gds $(ECO_LANE_ARGS)
+
+# Any make call on an ECO build reads the patched sources, so that no target
+# of it can synthesize the release RTL into the ECO build.
+ifneq ($(ECO_STAGE),)
+ifeq ($(LEVEL),lane)
+RTL_FILES = $(ECO_LANE_RTL)
+RESET_RTL = $(ECO_LANE_RTL)
+else
+RTL_FILES = $(ECO_TOP_SYNTH_RTL)
+RESET_RTL = $(ECO_TOP_RTL)
+endif
+endif
 
 ifneq ($(ECO_STAGE),)
 ifeq ($(LEVEL),lane)
@@ -81,7 +100,8 @@ endif
 
 # ---------------------------------------------------------------- the top with the ECO lane
 # The routed top of release 1.0 is taken as it is: its database, DEF,
-# netlist and parasitics are copied, and only its GDS is merged again with
+# netlist, parasitics and router markers are copied, it is timed with the
+# ECO lane's views for the flow gate, and only its GDS is merged again with
 # the ECO lane's layout. The ECO may change the lane abstract's obstructions,
 # which follow its wires, but never its size or pins, so the copy stops if
 # the two abstracts differ outside their OBS sections. The top is also
@@ -90,7 +110,7 @@ ECO_TOP_SYNTH_RTL = $(addprefix $(ECO_SRC)/,rtl/common/pce_pkg.sv \
                       $(filter-out rtl/common/pce_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/top/*.sv)))
 ECO_TOP_ARGS = LEVEL=top BUILD=$(ECO_TOP) ECO_STAGE=$(ECO_NAME) LANE_VIEWS=$(ECO_LANE) RTL_FILES="$(ECO_TOP_SYNTH_RTL)"
 
-eco-top:
+eco-top: eco-src
 	$(MAKE) flow LEVEL=top
 	$(MAKE) $(ECO_TOP)/synth.v $(ECO_TOP_ARGS)
 	$(MAKE) $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds views $(ECO_TOP_ARGS)
@@ -102,7 +122,8 @@ ifeq ($(LEVEL),top)
 ECO_TOP_COPY = final.odb final.def final.v final.spef
 
 $(BUILD)/$(ECO_STAGE).key: FORCE
-	$(call write_key,$(addprefix $(RELEASE_TOP)/,$(ECO_TOP_COPY)) $(RELEASE_LANE)/pce_lane.lef $(LANE_VIEWS)/pce_lane.lef,$(LEVEL) $(ECO_STAGE))
+	$(call write_key,$(addprefix $(RELEASE_TOP)/,$(ECO_TOP_COPY)) $(RELEASE_TOP)/reports/eco_drc.rpt $(RELEASE_LANE)/pce_lane.lef \
+	  $(LANE_VIEW_FILES) flow/top/$(ECO_STAGE).tcl $(COMMON_FLOW) $(SDC_FILES),$(LEVEL) $(ECO_STAGE) $(NUM_THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/$(ECO_STAGE).key
 	@mkdir -p $(BUILD)/logs
@@ -112,6 +133,12 @@ $(BUILD)/final.odb: $(BUILD)/$(ECO_STAGE).key
 	  || { echo "eco: the ECO lane's abstract differs from the release lane's outside its obstructions"; exit 1; }
 	@for file in $(ECO_TOP_COPY); do cp $(RELEASE_TOP)/$$file $(BUILD)/$$file.tmp && mv $(BUILD)/$$file.tmp $(BUILD)/$$file; done
 	@echo "eco: the routed release top copied to $(BUILD); the lane's pins and outline are the release's"
+	@mkdir -p $(BUILD)/reports && cp $(RELEASE_TOP)/reports/eco_drc.rpt $(BUILD)/reports/eco_drc.rpt
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
+	EXTRA_LIBS_SS="$(EXTRA_LIBS_SS)" EXTRA_LIBS_FF="$(EXTRA_LIBS_FF)" \
+	$(PNR_RUN) -log $(BUILD)/logs/$(ECO_STAGE).log flow/top/$(ECO_STAGE).tcl > /dev/null 2>&1 \
+	  || { tail -30 $(BUILD)/logs/$(ECO_STAGE).log; exit 1; }
+	@cat $(BUILD)/reports/$(ECO_STAGE).rpt
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
 
@@ -130,3 +157,67 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(LANE_VIEWS)/final.gds flow/top/gds.py
 	mv $(BUILD)/final.tmp.gds $@
 endif
 endif
+
+# ---------------------------------------------------------------- pictures
+# The ECO lane, whole and around its new cells, with the new gates and flops
+# in two highlight colours
+eco-image:
+	$(MAKE) image LEVEL=lane BUILD=$(ECO_LANE) ECO_STAGE=$(ECO_NAME) IMAGE_SCRIPT=flow/lane/image_eco1.tcl \
+	  IMAGES="lane_eco1_routed lane_eco1_detail"
+
+# ---------------------------------------------------------------- own checks on the ECO builds
+# The release's own checks, pointed at the ECO lane and the top with it, and
+# the comparison of their PHY figures with the release's: the launch and
+# capture strips and their trees are not touched, so every TX and RX figure
+# must stay within 1 ps. The simulations work in folders of their own, and
+# the top report writes the pin order into the ECO build, where it is held
+# to the committed one.
+ECO_LANE_CHECK = LEVEL=lane BUILD=$(ECO_LANE) ECO_STAGE=$(ECO_NAME) RTL_FILES="$(ECO_LANE_RTL)" \
+                 RESET_RTL="$(ECO_LANE_RTL)" OWNSIM_DIR=build/ownsims/lane_$(ECO_NAME)
+ECO_TOP_CHECK  = LEVEL=top BUILD=$(ECO_TOP) ECO_STAGE=$(ECO_NAME) LANE_VIEWS=$(ECO_LANE) LANE_BUILD=$(ECO_LANE) \
+                 RTL_FILES="$(ECO_TOP_SYNTH_RTL)" RESET_RTL="$(ECO_TOP_RTL)" OWNSIM_DIR=build/ownsims/top_$(ECO_NAME) \
+                 PIN_ORDER=$(ECO_TOP)/reports/top_phy_pins.csv IR_LANE_RUN=lane_$(ECO_NAME) IR_TOP_RUN=top_$(ECO_NAME)
+
+eco-checks:
+	@status=0; \
+	$(MAKE) check-flow $(ECO_LANE_CHECK) CHECK_STAGE=$(ECO_NAME) || status=1; \
+	$(MAKE) scan-sim $(ECO_LANE_CHECK) || status=1; \
+	$(MAKE) reset-sim $(ECO_LANE_CHECK) || status=1; \
+	$(MAKE) equivalence $(ECO_LANE_CHECK) || status=1; \
+	$(MAKE) skew $(ECO_LANE_CHECK) || status=1; \
+	$(MAKE) check-flow $(ECO_TOP_CHECK) CHECK_STAGE=$(ECO_NAME) || status=1; \
+	$(MAKE) scan-sim $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) reset-sim $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) equivalence $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) flat-timing $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) top-report $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) phy-skew $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) vt-mix $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) ir-drop $(ECO_TOP_CHECK) || status=1; \
+	$(MAKE) eco-compare || status=1; \
+	exit $$status
+
+# TX and RX figures at the lane's pins and per lane at the top's PHY pins,
+# each corner against the release, and the PHY pin order against the
+# committed one
+eco-compare:
+	@status=0; for corner in ss ff; do \
+	  python3 scripts/eco_compare.py --kind lane --release $(RELEASE_LANE)/reports/skew_$$corner.rpt \
+	    --eco $(ECO_LANE)/reports/skew_$$corner.rpt --output $(ECO_LANE)/reports/compare_$$corner.rpt || status=1; \
+	  python3 scripts/eco_compare.py --kind phy --release $(RELEASE_TOP)/reports/phy_skew_$$corner.rpt \
+	    --eco $(ECO_TOP)/reports/phy_skew_$$corner.rpt --output $(ECO_TOP)/reports/compare_$$corner.rpt || status=1; \
+	done; \
+	cmp doc/top_phy_pins.csv $(ECO_TOP)/reports/top_phy_pins.csv \
+	  && echo "pass  PHY pin order of the ECO top equals doc/top_phy_pins.csv" \
+	  || { echo "FAIL  PHY pin order of the ECO top differs from doc/top_phy_pins.csv"; status=1; }; \
+	exit $$status
+
+# A copy of the ECO lane's SS report with one TX skew 2 ps later must fail
+# the comparison; this target fails if it passes.
+eco-compare-case:
+	@mkdir -p $(ECO_LANE)/cases
+	@python3 tests/cases/eco_compare_fault.py $(ECO_LANE)/reports/skew_ss.rpt $(ECO_LANE)/cases/skew_ss.rpt
+	@if python3 scripts/eco_compare.py --kind lane --release $(RELEASE_LANE)/reports/skew_ss.rpt \
+	    --eco $(ECO_LANE)/cases/skew_ss.rpt --output $(ECO_LANE)/cases/compare_ss.rpt > /dev/null; then \
+	  echo "the ECO comparison passed a TX skew moved by 2 ps"; exit 1; \
+	else grep FAIL $(ECO_LANE)/cases/compare_ss.rpt; echo "the ECO comparison failed the moved TX skew, as it must"; fi

@@ -97,7 +97,7 @@ step top_floorplan    make check-floorplan LEVEL=top CHECK_STAGE=place
 step top_result       make check-flow LEVEL=top CHECK_STAGE=finish
 step top_equivalence  make equivalence LEVEL=top
 step eco_top          make eco-top
-step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1
+step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1 CHECK_DB=build/top_eco1/final.odb
 
 wait
 collect lane_early

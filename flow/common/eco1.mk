@@ -100,7 +100,7 @@ endif
 
 # ---------------------------------------------------------------- the top with the ECO lane
 # The routed top of release 1.0 is taken as it is: its database, DEF,
-# netlist, parasitics and router markers are copied, it is timed with the
+# netlist, parasitics, router markers and chain report are copied, it is timed with the
 # ECO lane's views for the flow gate, and only its GDS is merged again with
 # the ECO lane's layout. The ECO may change the lane abstract's obstructions,
 # which follow its wires, but never its size or pins, so the copy stops if
@@ -122,7 +122,7 @@ ifeq ($(LEVEL),top)
 ECO_TOP_COPY = final.odb final.def final.v final.spef
 
 $(BUILD)/$(ECO_STAGE).key: FORCE
-	$(call write_key,$(addprefix $(RELEASE_TOP)/,$(ECO_TOP_COPY)) $(RELEASE_TOP)/reports/eco_drc.rpt $(RELEASE_LANE)/pce_lane.lef \
+	$(call write_key,$(addprefix $(RELEASE_TOP)/,$(ECO_TOP_COPY)) $(RELEASE_TOP)/reports/eco_drc.rpt $(RELEASE_TOP)/reports/scan_chains.rpt $(RELEASE_LANE)/pce_lane.lef \
 	  $(LANE_VIEW_FILES) flow/top/$(ECO_STAGE).tcl $(COMMON_FLOW) $(SDC_FILES),$(LEVEL) $(ECO_STAGE) $(NUM_THREADS))
 
 $(BUILD)/final.odb: $(BUILD)/$(ECO_STAGE).key
@@ -133,7 +133,7 @@ $(BUILD)/final.odb: $(BUILD)/$(ECO_STAGE).key
 	  || { echo "eco: the ECO lane's abstract differs from the release lane's outside its obstructions"; exit 1; }
 	@for file in $(ECO_TOP_COPY); do cp $(RELEASE_TOP)/$$file $(BUILD)/$$file.tmp && mv $(BUILD)/$$file.tmp $(BUILD)/$$file; done
 	@echo "eco: the routed release top copied to $(BUILD); the lane's pins and outline are the release's"
-	@mkdir -p $(BUILD)/reports && cp $(RELEASE_TOP)/reports/eco_drc.rpt $(BUILD)/reports/eco_drc.rpt
+	@mkdir -p $(BUILD)/reports && cp $(RELEASE_TOP)/reports/eco_drc.rpt $(RELEASE_TOP)/reports/scan_chains.rpt $(BUILD)/reports/
 	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
 	EXTRA_LIBS_SS="$(EXTRA_LIBS_SS)" EXTRA_LIBS_FF="$(EXTRA_LIBS_FF)" \
 	$(PNR_RUN) -log $(BUILD)/logs/$(ECO_STAGE).log flow/top/$(ECO_STAGE).tcl > /dev/null 2>&1 \
@@ -185,7 +185,7 @@ eco-checks:
 	$(MAKE) reset-sim $(ECO_LANE_CHECK) || status=1; \
 	$(MAKE) equivalence $(ECO_LANE_CHECK) || status=1; \
 	$(MAKE) skew $(ECO_LANE_CHECK) || status=1; \
-	$(MAKE) check-flow $(ECO_TOP_CHECK) CHECK_STAGE=$(ECO_NAME) || status=1; \
+	$(MAKE) check-flow $(ECO_TOP_CHECK) CHECK_STAGE=$(ECO_NAME) CHECK_DB=$(ECO_TOP)/final.odb || status=1; \
 	$(MAKE) scan-sim $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) reset-sim $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) equivalence $(ECO_TOP_CHECK) || status=1; \

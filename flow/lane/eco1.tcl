@@ -175,6 +175,14 @@ proc start_net {ref} {
     error "eco1: unknown reference $ref"
 }
 
+# Names read from the netlist keep the escapes of their brackets in the
+# database, as the released registers' do, so the new flops' names get
+# them too. Without them the DEF's bus-like names no longer matched the
+# netlist's in sign-off's readers.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # New flops come in as their scan twins, as the floorplan's swap gives.
 proc eco_master {cell} {
     if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $cell -> edge size vt]} {
@@ -213,7 +221,7 @@ set new_cells {}
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach entry $eco_cells {
     lassign $entry name cell pins
-    set inst [odb::dbInst_create $block [eco_master $cell] $name]
+    set inst [odb::dbInst_create $block [eco_master $cell] [db_name $name]]
     if {$inst eq "NULL"} { error "eco1: $name could not be made" }
     foreach {pin ref} $pins {
         [$inst findITerm $pin] connect [start_net $ref]
@@ -440,7 +448,7 @@ proc leaf_latency {net} {
 
 set clock_joins {}
 foreach name $eco_registers {
-    set inst [$block findInst $name]
+    set inst [$block findInst [db_name $name]]
     set clk [$inst findITerm CLK]
     set peer_net [$clk getNet]
     set root [tree_root $peer_net]
@@ -482,7 +490,7 @@ dict for {leaf flops} $clock_joins {
 # link nearest them: the run takes the net that fed the link's far flop,
 # which then takes the run's last output. Every hop inverts, so an even run
 # keeps the chain's polarity.
-set new_flops [lmap name $eco_registers { $block findInst $name }]
+set new_flops [lmap name $eco_registers { $block findInst [db_name $name] }]
 set run [serpentine $new_flops 5.0]
 set domains [register_domains {clk_core}]
 set middle [center [lindex $run 0]]

@@ -272,6 +272,8 @@ A failing entry, while armed, produces the following.
 * The fail map ORs in the entry's fail bits.
 * The first fail registers are loaded if they are empty.
 * ``FAIL_WORDS`` and the bin counters advance.
+* ``EDC_FAIL_WORDS`` advances if any of the entry's EDC fail bits is set
+  (release 1.1).
 
 A fail record is 64 bits. Bits [19:0] are the failing pins (bit ``p`` for pin
 ``p``), bits [43:20] the DRAM address and bits [63:44] the word stamp. The
@@ -295,31 +297,34 @@ failing UIs of its bin in the entry.
 Every register is 64 bits wide. Unused bits read 0 and ignore writes, and
 addresses not listed read 0. The registers are listed in the following table.
 
-=======  ===========  ====  =====================================================
-Address  Name         Type  Fields
-=======  ===========  ====  =====================================================
-0x00     CTRL         rw    [2:0] PATTERN, [3] DBI_EN, [4] EDC_EN,
-                            [6:5] EDC_DELAY (0 to 3 entries), [7] LOG_EN
-0x01     MASK         rw    [19:0] pin mask, 1 masks pin
-0x02     SEED         rw    [30:0] generator seed
-0x03     PHY          rw    [5:0] DLY, [13:8] VREF
-0x04     STATUS       w1c   [0] RX_RESET, [1] TX_RESET, [2] OVERRUN,
-                            [3] UNDERRUN, [4] OVERFLOW, [5] FAIL,
-                            [6] EDC_FAIL, [7] TX_DROP;
-                            read only: [16] ARMED, [17] QUEUE_EMPTY,
-                            [18] TX_EMPTY
-0x05     WORDS        ro    [47:0] data entries compared
-0x06     FAIL_WORDS   ro    [47:0] failing entries
-0x07     CLEAR        wo    any write clears WORDS, FAIL_WORDS, the fail map,
-                            the first fail registers and the bin counters
-0x08+k   FAIL_MAP     ro    k = 0 to 4: fail map bits [64k+63:64k]
-0x10+k   FIRST_WORD   ro    k = 0 to 4: received bits [64k+63:64k] of the
-                            first failing entry
-0x15     FIRST_INFO   ro    [63] valid, [51:28] address, [27:0] cycle stamp
-0x20+j   COUNT        ro    counters ``4j`` to ``4j+3``, counter ``n`` at bits
-                            [16(n mod 4)+15:16(n mod 4)], counter
-                            ``n = p * BINS_PER_PIN + bin``
-=======  ===========  ====  =====================================================
+=======  ==============  ====  =====================================================
+Address  Name            Type  Fields
+=======  ==============  ====  =====================================================
+0x00     CTRL            rw    [2:0] PATTERN, [3] DBI_EN, [4] EDC_EN,
+                               [6:5] EDC_DELAY (0 to 3 entries), [7] LOG_EN
+0x01     MASK            rw    [19:0] pin mask, 1 masks pin
+0x02     SEED            rw    [30:0] generator seed
+0x03     PHY             rw    [5:0] DLY, [13:8] VREF
+0x04     STATUS          w1c   [0] RX_RESET, [1] TX_RESET, [2] OVERRUN,
+                               [3] UNDERRUN, [4] OVERFLOW, [5] FAIL,
+                               [6] EDC_FAIL, [7] TX_DROP;
+                               read only: [16] ARMED, [17] QUEUE_EMPTY,
+                               [18] TX_EMPTY
+0x05     WORDS           ro    [47:0] data entries compared
+0x06     FAIL_WORDS      ro    [47:0] failing entries
+0x07     CLEAR           wo    any write clears WORDS, FAIL_WORDS, the fail map,
+                               the first fail registers and the bin counters,
+                               and EDC_FAIL_WORDS (release 1.1)
+0x08+k   FAIL_MAP        ro    k = 0 to 4: fail map bits [64k+63:64k]
+0x10+k   FIRST_WORD      ro    k = 0 to 4: received bits [64k+63:64k] of the
+                               first failing entry
+0x15     FIRST_INFO      ro    [63] valid, [51:28] address, [27:0] cycle stamp
+0x16     EDC_FAIL_WORDS  ro    [47:0] failing entries with at least one failing
+                               EDC bit (release 1.1)
+0x20+j   COUNT           ro    counters ``4j`` to ``4j+3``, counter ``n`` at bits
+                               [16(n mod 4)+15:16(n mod 4)], counter
+                               ``n = p * BINS_PER_PIN + bin``
+=======  ==============  ====  =====================================================
 
 The cycle stamp counts core cycles from the last start token with bit 0 set,
 and stops at its largest value. Every register resets to 0 on a core reset.
@@ -336,6 +341,12 @@ The following rules complete sections 3.2 to 3.7.
   the EDC history, and empties the token queue. It does not clear ``WORDS``,
   ``FAIL_WORDS`` or anything that ``CLEAR`` clears. The compare is armed two
   cycles after the start token is taken at the lane's pins.
+* ``FAIL_WORDS`` and ``EDC_FAIL_WORDS`` hold the count of an entry from the
+  cycle in which its ``stop_fail`` is high. A ``CLEAR`` taken at the lane's
+  pins in cycle 0 leaves them at 0 in cycle 2. An entry whose ``stop_fail``
+  is high in cycle 2 therefore meets the clear and is not counted (section
+  3.7), and one whose ``stop_fail`` is high in cycle 3 or later is counted
+  (release 1.1).
 * ``stop_fail`` and the fail record of an entry appear in the same cycle,
   two cycles after the entry leaves the FIFO. The cycle stamp of
   ``FIRST_INFO`` is taken in the cycle in which the entry leaves the FIFO.

@@ -26,7 +26,7 @@ RELEASE_TOP   = build/top
 ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f))
 ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f rtl/top/files.f))
 
-.PHONY: eco eco-src eco-lane eco-top eco-checks eco-compare eco-compare-case eco-image
+.PHONY: eco eco-src eco-lane eco-top eco-checks eco-compare eco-compare-case eco-image eco-top-unchanged eco-top-unchanged-case
 
 # Builds that make handoff collects for each release
 HANDOFF_BUILD_1.0_lane =
@@ -195,6 +195,7 @@ eco-checks:
 	$(MAKE) vt-mix $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) ir-drop $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) eco-compare || status=1; \
+	$(MAKE) eco-top-unchanged || status=1; \
 	exit $$status
 
 # TX and RX figures at the lane's pins and per lane at the top's PHY pins,
@@ -211,6 +212,28 @@ eco-compare:
 	  && echo "pass  PHY pin order of the ECO top equals doc/top_phy_pins.csv" \
 	  || { echo "FAIL  PHY pin order of the ECO top differs from doc/top_phy_pins.csv"; status=1; }; \
 	exit $$status
+
+# The top's own layout is the release's: its DEF, netlist and parasitics
+# must be byte-equal to the release build's, so that no cell is added or
+# moved and no net is routed again. This stands in for sign-off's frozen
+# check, which stops on a start of equal content.
+ECO_TOP_SAME = final.def final.v final.spef
+
+eco-top-unchanged:
+	@status=0; for file in $(ECO_TOP_SAME); do \
+	  if cmp -s $(RELEASE_TOP)/$$file $(ECO_TOP)/$$file; then echo "pass  $(ECO_TOP)/$$file equals the release's"; \
+	  else echo "FAIL  $(ECO_TOP)/$$file differs from $(RELEASE_TOP)/$$file"; status=1; fi; \
+	done; \
+	[ $$status = 0 ] && echo "pass  top: 0 cells added, 0 cells moved, 0 nets rerouted"; exit $$status
+
+# A copy of the ECO top's DEF with one component moved by a site must fail.
+eco-top-unchanged-case:
+	@mkdir -p $(ECO_TOP)/cases/top && cp $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/cases/top/
+	@awk 'BEGIN{done=0} !done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/{sub(/PLACED \( /,"PLACED ( 54"); done=1} {print}' \
+	  $(ECO_TOP)/final.def > $(ECO_TOP)/cases/top/final.def
+	@if $(MAKE) --no-print-directory eco-top-unchanged ECO_TOP=$(ECO_TOP)/cases/top > $(ECO_TOP)/cases/unchanged.log; then \
+	  echo "the unchanged-top check passed a moved component"; exit 1; \
+	else grep FAIL $(ECO_TOP)/cases/unchanged.log; echo "the unchanged-top check failed the moved component, as it must"; fi
 
 # A copy of the ECO lane's SS report with one TX skew 2 ps later must fail
 # the comparison; this target fails if it passes.

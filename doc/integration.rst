@@ -299,7 +299,9 @@ ASAP7 scan flops have an inverted output alone, so a chain of odd length
 gives out the complement of what was shifted in. The top adds no inverter
 on the way to or from the lanes (run scan-sim-top). The chains are given
 in the following table, from the chain reports of the lane of
-signoff-lane-7 and the top of signoff-top-5.
+signoff-lane-7 and the top of signoff-top-5. Release 1.1 puts the 48 flops
+of ``EDC_FAIL_WORDS`` into chain 8L+2, which holds 1,611 flops there and
+stays inverted, so its 68 chains hold 99,295 flops.
 
 ======================  ============  ======  ========  ===================================
 Chains                  Clock         Flops   Inverted  Note
@@ -412,8 +414,13 @@ no layout for them.
 ==================
 
 ``make handoff`` writes the views of each level under
-``build/handoff/pce_lane`` and ``build/handoff/pce_top``. They are listed
-in the following table.
+``build/handoff/release-1.1/pce_lane`` and ``build/handoff/release-1.1/pce_top``,
+from the ECO lane and the top with it (``HANDOFF_RELEASE=1.0`` writes
+those of release 1.0 under ``build/handoff/release-1.0``). Release 1.1
+keeps the lane's outline, pins and abstract but for the obstructions of
+its own wires, and the top's layout is that of release 1.0, so a chip that
+took release 1.0 takes release 1.1 by its lane views and GDS alone. The
+views are listed in the following table.
 
 ================  ==========================================================
 View              Content
@@ -486,4 +493,8 @@ SRAM models                        typical-only views with a 10% derate        e
                                                                                touches an SRAM is an estimate (section 9)
 DRC coverage                       516 of 2,576 top windows, 36 of 130 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
+``tx_room`` at power-up            high at some power-up states while the      release 1.0 and 1.1; only where ``clk_wd``
+                                   TX reset is low and ``clk_wd`` has not run  has not run with the reset low, which the
+                                   (7 of 140 random starts of the lane's       power-up order of section 4 rules out;
+                                   gate-level late_clocks run)                 runs/eco1.rst, section 7
 =================================  ==========================================  ==============================================

@@ -612,6 +612,9 @@ proc repair_change {} {
     }
     set before [llength [$::block getInsts]]
     hold_start_cells $::start_cells
+    # Slew and load first: the 48 new scan enables hang on one buffered copy
+    # of scan_en, which gave 0.50 ns of slew at SS against 0.32 ns.
+    repair_design
     repair_timing -setup -hold -setup_margin 5 -hold_margin 5 -skip_cell_moves -skip_placing_again -remap
     release_start_cells $::start_cells $::start_status
     foreach object $held { $object setDoNotTouch 0 }

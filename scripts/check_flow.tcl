@@ -94,10 +94,10 @@ if {$stage in {route eco finish final eco1}} {
 
     # the router's own marker files of the last routing stages
     # the eco stage's markers stand for the route stage's where it ran, and
-    # a functional ECO's last route for both
+    # a functional ECO's check of its final layout for both
     set markers 0
     set seen 0
-    foreach name {route_drc.rpt eco_drc.rpt eco1_drc.rpt eco1_repair_drc.rpt} {
+    foreach name {route_drc.rpt eco_drc.rpt eco1_drc.rpt eco1_repair_drc.rpt eco1_final_drc.rpt} {
         set file $build/reports/$name
         if {![file exists $file]} continue
         set seen 1

@@ -84,11 +84,6 @@ step lane_floorplan   make check-floorplan LEVEL=lane CHECK_STAGE=place
 step lane_result      make check-flow LEVEL=lane CHECK_STAGE=finish
 step lane_equivalence make equivalence LEVEL=lane
 
-# ---------------------------------------------------------------- ECO lane
-# The functional ECO on the routed lane, and its flow gate
-step eco_lane         make eco-lane
-step eco_lane_result  make check-flow LEVEL=lane BUILD=build/lane_eco1 ECO_STAGE=eco1 CHECK_STAGE=eco1
-
 # ---------------------------------------------------------------- top flow
 step top_place        make place LEVEL=top
 background_one top_early signoff run signoff/top.toml --early build/top/place.def -j 4 --out build/signoff/top-early &
@@ -96,6 +91,12 @@ step top_flow         make flow LEVEL=top
 step top_floorplan    make check-floorplan LEVEL=top CHECK_STAGE=place
 step top_result       make check-flow LEVEL=top CHECK_STAGE=finish
 step top_equivalence  make equivalence LEVEL=top
+
+# ---------------------------------------------------------------- ECO
+# The functional ECO on the routed lane, which routes around the top's
+# wires, then the top with the ECO lane, each with its flow gate
+step eco_lane         make eco-lane
+step eco_lane_result  make check-flow LEVEL=lane BUILD=build/lane_eco1 ECO_STAGE=eco1 CHECK_STAGE=eco1
 step eco_top          make eco-top
 step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1 CHECK_DB=build/top_eco1/final.odb
 

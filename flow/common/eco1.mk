@@ -61,6 +61,7 @@ ECO_LANE_ARGS = LEVEL=lane BUILD=$(ECO_LANE) ECO_STAGE=$(ECO_NAME) RTL_FILES="$(
 
 eco-lane: eco-src
 	$(MAKE) flow LEVEL=lane
+	$(MAKE) flow LEVEL=top
 	$(MAKE) $(ECO_LANE)/synth.v $(ECO_LANE_ARGS)
 	$(MAKE) $(ECO_LANE)/final.odb views gds $(ECO_LANE_ARGS)
 
@@ -79,7 +80,13 @@ endif
 ifneq ($(ECO_STAGE),)
 ifeq ($(LEVEL),lane)
 ECO_INPUTS = $(BUILD)/synth.v $(RELEASE_LANE)/final.odb $(RELEASE_LANE)/final.v eco/lane.joins \
+             $(RELEASE_TOP)/final.def scripts/eco_top_wires.py \
              scripts/eco_cones.py scripts/netlist.py flow/lane/eco1.tcl flow/lane/finish.tcl
+
+# The top's signal wires over the lanes, on the layers that the top uses
+# there below its M6 band, each at its layer's width
+ECO_TOP_WIRE_LAYERS = M2 M3 M4 M5
+ECO_TOP_WIRE_WIDTHS = M2=0.018 M3=0.018 M4=0.024 M5=0.024
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/$(ECO_STAGE).odb ;
 
@@ -90,8 +97,11 @@ $(BUILD)/$(ECO_STAGE).odb: $(BUILD)/$(ECO_STAGE).key
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	python3 scripts/eco_cones.py --patched $(BUILD)/synth.v --release $(RELEASE_LANE)/final.v --top $(DESIGN_TOP) \
 	  --joins eco/lane.joins --prefix $(ECO_STAGE) --output $(BUILD)/$(ECO_STAGE)_cells.tcl
+	python3 scripts/eco_top_wires.py --def $(RELEASE_TOP)/final.def --block $(DESIGN_TOP) --size 127.44 95.58 \
+	  --layers $(ECO_TOP_WIRE_LAYERS) --width $(ECO_TOP_WIRE_WIDTHS) --output $(BUILD)/$(ECO_STAGE)_top_wires.tcl
 	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD) FLOW_SDC=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
 	ECO_START=$(RELEASE_LANE)/final.odb ECO_CELLS=$(BUILD)/$(ECO_STAGE)_cells.tcl ECO_PREFIX=$(ECO_STAGE) \
+	ECO_TOP_WIRES=$(BUILD)/$(ECO_STAGE)_top_wires.tcl \
 	$(PNR_RUN) -log $(BUILD)/logs/$(ECO_STAGE).log flow/lane/$(ECO_STAGE).tcl > /dev/null 2>&1 \
 	  || { tail -30 $(BUILD)/logs/$(ECO_STAGE).log; exit 1; }
 	@cat $(BUILD)/reports/$(ECO_STAGE).rpt

@@ -123,6 +123,37 @@ proc release_start_cells {cells status} {
 }
 
 # ================================================================ start
+# ---------------------------------------------------------------- the top's wires
+# The top routes pin access over the lane where the release abstract shows
+# no lane wire. Those wires are blocked while the change is routed, so
+# that no new lane wire lands on one; a rectangle on a lane pin of its own
+# layer is left out, since it is the top's landing on that pin.
+source $::env(ECO_TOP_WIRES)
+set tech [$db getTech]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set top_blocks {}
+foreach wire $top_wires {
+    lassign $wire layer x0 y0 x1 y1
+    set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+    set on_pin 0
+    if {[dict exists $pin_boxes $layer]} {
+        foreach pin [dict get $pin_boxes $layer] {
+            if {[lindex $box 0] < [lindex $pin 2] && [lindex $box 2] > [lindex $pin 0] &&
+                [lindex $box 1] < [lindex $pin 3] && [lindex $box 3] > [lindex $pin 1]} { set on_pin 1; break }
+        }
+    }
+    if {$on_pin} continue
+    lappend top_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+}
+puts "eco1: [llength $top_blocks] of [llength $top_wires] rectangles of the top's wires blocked"
+
 read_extracted eco1_start
 puts "eco1: start, [corner_slacks]"
 set start_slacks [list [worst_slack -max -corner ss] [worst_slack -min -corner ss] \
@@ -668,6 +699,15 @@ if {$needs_repair} {
     read_extracted eco1_repair
     puts "eco1: repaired, [corner_slacks]"
 }
+
+# The top's wires were blocked for the route alone. Where one lands on a
+# lane pin's wire of its own net, the router marks the pin wire against the
+# block, so the route's markers are those of the layout checked again
+# without the blocks.
+foreach obstruction $top_blocks {
+    odb::dbObstruction_destroy $obstruction
+}
+detailed_route -check_only -output_drc $build_dir/reports/eco1_final_drc.rpt -verbose 1
 
 # ================================================================ result
 set moved 0

@@ -29,3 +29,8 @@ signoff-lane-6,2026-12-21,fa81a14,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,
 signoff-top-4,2026-12-21,fa81a14,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"closure: make signoff from a clean clone, SIGNOFF PASS and every own check passes; static drop 1.21%/1.28%; layout of top-016; utilization with the SRAMs"
 signoff-lane-7,2026-12-21,2190781,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"release 1.0: make signoff from a clean clone, SIGNOFF PASS; every figure as signoff-lane-6; static drop 0.54%/0.58%"
 signoff-top-5,2026-12-21,2190781,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.0: make signoff from a clean clone, SIGNOFF PASS and every own check passes; every figure as signoff-top-4 but bench wall time 23.9 s; hand-off of both levels in 65 s"
+lane_eco1-eco1,2026-12-21,5260626,lane,eco1,40908,7399.1,63.6,14.6,0.0,7.1,0,0,"ECO 1 stage on the routed release lane: 497 cells added, 0 moved, 0 removed, 0 resized, 990 nets rerouted; flow slack +4.1 ps setup; chain 2 1,611 flops"
+signoff-lane-8,2026-12-22,5260626,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"release 1.1 run: the release 1.0 lane rebuilt, SIGNOFF PASS, every figure as signoff-lane-7"
+signoff-top-6,2026-12-22,5260626,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run: the release 1.0 top rebuilt, SIGNOFF PASS; bench wall time 11.9 s"
+signoff-lane_eco1-1,2026-12-22,5260626,lane,signoff,40908,7399.1,63.6,14.6,0.0,7.1,0,0,"release 1.1 run: ECO lane SIGNOFF OPEN, 27 passed; open gatesim late_clocks seed 3 (release 1.0 defect, pending); frozen 497 added, 0 moved"
+signoff-top_eco1-1,2026-12-22,5260626,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,4,"release 1.1 run: top with the ECO lane SIGNOFF FAIL on routing, 4 shorts on M5 with ECO lane wires (fixed in bbc9d37); open frozen (tool), levels, goals (tool)"

@@ -19,6 +19,26 @@ lane,setup_slack_ns,0.018195
 lane,synth_cells,32725
 lane,timed_endpoints,46303
 lane,wire_length_um,290158
+lane_eco1,bench_cycles,5177
+lane_eco1,bench_rx_words_per_kcycle,1000
+lane_eco1,bench_stop_fail_latency_max_x100,546
+lane_eco1,bench_stop_fail_latency_min_x100,475
+lane_eco1,bench_tx_words,1500
+lane_eco1,bench_tx_words_per_kcycle,755
+lane_eco1,cell_area_um2,7399.09
+lane_eco1,core_area_um2,11703.7
+lane_eco1,die_area_um2,12180.7
+lane_eco1,excepted_endpoints,2682
+lane_eco1,exceptions,13
+lane_eco1,hold_slack_ns,0.007074
+lane_eco1,max_delays_ns,0.5
+lane_eco1,multicycles,-1
+lane_eco1,period_ns,0.7407
+lane_eco1,power_mw,23.4486
+lane_eco1,setup_slack_ns,0.01458
+lane_eco1,synth_cells,33419
+lane_eco1,timed_endpoints,46495
+lane_eco1,wire_length_um,296910
 top,bench_cycles,1515
 top,bench_errors,0
 top,bench_rx_words_per_kcycle,1000
@@ -39,3 +59,23 @@ top,setup_slack_ns,0.001778
 top,synth_cells,28327
 top,timed_endpoints,50462
 top,wire_length_um,984122
+top_eco1,bench_cycles,1515
+top_eco1,bench_errors,0
+top_eco1,bench_rx_words_per_kcycle,1000
+top_eco1,bench_stop_cycles,6
+top_eco1,bench_traffic_end_ns,1161
+top_eco1,bench_traffic_start_ns,40
+top_eco1,cell_area_um2,7585.9
+top_eco1,core_area_um2,253513
+top_eco1,die_area_um2,256680
+top_eco1,excepted_endpoints,5284
+top_eco1,exceptions,14
+top_eco1,hold_slack_ns,0.003111
+top_eco1,max_delays_ns,1.5
+top_eco1,multicycles,-1
+top_eco1,period_ns,0.7407
+top_eco1,power_mw,328.349
+top_eco1,setup_slack_ns,0.001778
+top_eco1,synth_cells,27644
+top_eco1,timed_endpoints,50462
+top_eco1,wire_length_um,984122

@@ -18,18 +18,26 @@ for the lane).
 
 ## Status
 
-**Both levels are signed off.** Release 1.0 is commit 2190781. One `make
-signoff` from a clean clone of it, with `build/` empty, ends **SIGNOFF
-PASS** at `lane` and at `top`, and every one of the project's own checks
-passes (section Release 1.0 below, `runs/release-1.0.rst`).
+**Release 1.0 is the signed-off release.** It is commit 2190781: one
+`make signoff` from a clean clone of it, with `build/` empty, ends
+**SIGNOFF PASS** at `lane` and at `top`, and every one of the project's
+own checks passes (section Release 1.0 below, `runs/release-1.0.rst`).
 
-Nothing is open in `signoff/pending`. What stays open lies outside the
-sign-off verdicts: the thin top margins of +1.8 ps setup and +3.1 ps
-hold, which are positive at every corner, and the mutant survivors, each
-with its reason (section Open items).
+**Release 1.1 is not signed off.** It adds the lane register
+`EDC_FAIL_WORDS` (0x16) as a functional ECO on the routed release 1.0
+lane, and the top takes the ECO lane without a layout of its own (section
+Release 1.1, `runs/eco1.rst`). Its layouts are built and every own check
+passes on them, but in its run (commit 5260626) the ECO lane ends
+SIGNOFF OPEN on one gate-level run that shows a defect of release 1.0,
+and the top with it SIGNOFF FAIL on four shorts between its wires and the
+ECO lane's, which commit bbc9d37 fixes without a whole run since. The
+release configurations end SIGNOFF PASS again in the same run. The open
+items are listed in that section.
 
-The table gives the targets against the measured results. Every figure
-comes from the release run of commit 2190781: the sign-off runs
+The table gives the targets against the measured results of release 1.0,
+whose layouts release 1.1 keeps but for the ECO; release 1.1's figures are
+in its own section. Every figure comes from the release run of commit
+2190781: the sign-off runs
 signoff-lane-7 and signoff-top-5 and the own checks of the same `make
 signoff` (lane skew report, flat timing, top report, PHY skew, Vt mix,
 static drop sum). The closure run of commit fa81a14 (signoff-lane-6 and
@@ -93,9 +101,9 @@ guide.
 | Lane | SIGNOFF PASS (signoff-lane-7); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
 | Top | SIGNOFF PASS (signoff-top-5); not applicable: frozen, antenna, rebuilt, faults, record |
 | Own checks | flow gate, scan flush, four-state reset, equivalence (both levels), lane skew, flat timing, top report, PHY skew, Vt mix, static drop sum: all pass |
-| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top` after `make signoff`: 65 s on the release build, both folders checked |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top` after `make signoff`: 65 s on the release build, both folders checked (now `HANDOFF_RELEASE=1.0`, under `build/handoff/release-1.0/`) |
 
-`make handoff` writes one folder per level under `build/handoff/`, each
+`make handoff` writes one folder per level, each
 with a `manifest.txt` that names the commit, the sign-off run with its
 verdict, and a SHA-256 checksum of every file. Nothing in them is
 committed.
@@ -127,13 +135,87 @@ What was not run or is an estimate:
   `scan_mode` at 0; the scan chains are checked by the project's own scan
   simulation.
 
+## Release 1.1
+
+Release 1.1 adds the read-only lane register `EDC_FAIL_WORDS` (0x16), the
+count of entries compared while armed with at least one failing EDC bit,
+as a functional ECO on the routed lane of release 1.0 (the interface
+specification, sections 3.6 to 3.8). The release sources, benches and
+layout scripts are those of release 1.0, and `make` still builds the
+release layouts from them. The change is held in `eco/` as patches to the
+RTL, the model and both benches, which `make eco` applies to a copy before
+it synthesizes the patched lane with the release settings and builds the
+new registers' cones into the routed release lane (`doc/flow.rst`,
+section 11). The top keeps its release layout and takes the ECO lane's
+LEF, Liberty and GDS.
+
+| Item | Release 1.1 |
+|---|---|
+| Commit | 5260626 (run); bbc9d37 fixes the top routing shorts, judged by partial runs only |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (22:41 to 00:54, 2 h 13 min) |
+| Lane (release layout rebuilt) | SIGNOFF PASS, 27 passed |
+| Top (release layout rebuilt) | SIGNOFF PASS, 29 passed |
+| ECO lane | SIGNOFF OPEN (lane_eco1), 27 passed; open: gatesim, a release 1.0 defect (below) |
+| Top with the ECO lane | SIGNOFF FAIL (top_eco1), 26 passed; failed: routing, 4 shorts on M5 (fixed in bbc9d37, below); open: frozen (tool), levels, goals (tool) |
+| Own checks | every own check passes on the release builds and on the ECO builds, and `eco-compare` and `eco-top-unchanged` pass |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1`: 15 s, both folders checked, manifests naming SIGNOFF OPEN and FAIL |
+
+The ECO's figures are given in the following table, each from the release
+1.1 run (`runs/eco1.rst`).
+
+| Figure | Goal | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Cells added / moved / removed in the lane | at most 600 / 0 / 50 | - | 497 / 0 / 0, none resized, 990 nets routed again | lane_eco1 (frozen) |
+| Cells added / moved, nets rerouted in the top | 0 / 0 / 0 | - | 0 / 0 / 0: DEF, netlist and parasitics byte-equal to the release's | eco-top-unchanged (frozen can't compare, see below) |
+| Lane setup / hold, every mode and corner | 0 ps | +18.2 / +7.2 ps | +14.6 / +7.1 ps (func SS / shift FF) | signoff-lane-7, lane_eco1 |
+| Top setup / hold, every mode and corner | 0 ps | +1.8 / +3.1 ps | +1.8 / +3.1 ps, the same paths | signoff-top-5, top_eco1 |
+| TX and RX figures at the lane's pins and per lane at the top's PHY pins | within 1 ps of release 1.0 | - | every figure unchanged to 0.1 ps, SS and FF | eco-compare |
+| Worst TX skew / RX spread at the top's PHY pins, SS | +-60 / 60 ps | -28.9 to -10.2 / 24.4 ps (lane 5) | -28.9 to -10.2 / 24.4 ps (lane 5) | phy-skew |
+| Lane static drop, VDD / VSS | 1% | 0.54 / 0.58% | 0.54 / 0.58%; drop sum with the top 1.752 / 1.866% | lane_eco1 |
+| Scan chains of the lane | - | 8 chains, 11,351 flops | 8 chains, 11,399 flops, chain 2 1,611 | scan-sim |
+| Mutants caught, all / control | 85% / 70% | lane 96.7 / 100%, top 96.7 / 85% | lane 96.7 / 100%, top 96.7 / 85%, same survivors | lane_eco1, top_eco1 |
+
+Open on release 1.1:
+
+- A defect of release 1.0 that the ECO lane's gate-level run shows: with
+  `clk_wd` not yet running and `tx_rst_n` low, `tx_room` follows the TX
+  side's power-up state, so a random start can raise it, which the lane
+  bench's `late_clocks` run forbids. Sign-off's random start 3 does so on
+  the ECO netlist; on the release 1.0 netlist the same run fails at 7 of
+  140 further seeds, though not at sign-off's three. The fix (room held low
+  by the core's own view of the TX reset) changes a register outside the
+  ECO's scope and waits for a decision, so `lane_eco1:gatesim` is listed
+  in `signoff/pending` and leaves the ECO lane open, and with it the top's
+  `levels` check. The power-up order of `doc/integration.rst`, section 4,
+  runs `clk_wd` while the reset is low, which rules the case out.
+- tool: sign-off's frozen check stops on a start of equal content
+  ("frozen.start is the final layout itself"), and the top's layout is the
+  release's by design, so frozen and the three goals that take its figures
+  are listed with a `tool:` reason. `make eco-top-unchanged` stands in and
+  holds the top's DEF, netlist and parasitics byte-equal to the release's
+  (its case moves one component).
+- The four shorts of the release 1.1 run: a net that the ECO rerouted took
+  M5 tracks near two lanes' north edges where the top routes pin access,
+  which the release abstract left open. Commit bbc9d37 blocks the top's M2
+  to M5 wires over the lanes while the ECO routes. FIX_README
+`make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1` writes
+release 1.1's folders under `build/handoff/release-1.1/`, with the files
+of release 1.0's table below, each manifest naming its ECO run and
+verdict. `HANDOFF_RELEASE=1.0` writes release 1.0's under
+`build/handoff/release-1.0/`.
+
 ## Open items
 
 - Thin margins at the top: +1.8 ps setup on the reset relays to fail logs
   0 and 7, and +3.1 ps hold on the TX window's early side at lane 5
   (`runs/release-1.0.rst`, section 4). Both are positive at every corner.
 - Mutant survivors: lane 26, top 16, 92, 100 and 108, each with its reason
-  in `runs/function.rst`, section 4.
+  in `runs/function.rst`, section 4, and the same in release 1.1
+  (`runs/eco1-function.rst`).
+- Release 1.1: the `tx_room` power-up defect of release 1.0 and the
+  `tool:` rows of the top's frozen check (section Release 1.1). Release
+  1.0's own gate-level runs passed only because sign-off's three random
+  starts missed the defect.
 
 CI time, open before, is met: a clean-clone run of `.ci/run` at commit
 edac030 with an empty HOME took 20 min 32 s and ended `16 passed, 0
@@ -165,18 +247,27 @@ lane's views:
     make flow LEVEL=top      # the top, with the lanes as hardened blocks
     make signoff             # both levels through sign-off and the project's own checks
 
-`make signoff` took 1 hour 37 minutes from an empty `build/` in the
-release run: the flows of both levels 8 minutes, the lane's sign-off 21,
-the top's 59 and the own checks 9. After it,
+`make signoff` also builds release 1.1 (`make eco`) and runs its two
+sign-off configurations and `make eco-checks` after those of release 1.0.
+It took 2 hours 13 minutes from an empty `build/` in the release 1.1 run (1
+hour 37 minutes for release 1.0 alone in its release run). After it,
 
-    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of both levels, about a minute (65 s)
+    make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1   # views of release 1.1
+    make handoff HANDOFF_RELEASE=1.0 HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.0
     make image LEVEL=top                                      # layout pictures into doc/images
+    make eco-image                                            # the ECO lane with its new cells marked
+
+`make eco` alone builds release 1.1 after the release flow: the patched
+sources in `build/eco1/src`, the ECO lane in `build/lane_eco1` (about 2
+minutes) and the top with it in `build/top_eco1`.
 
 `build/` holds every product, and nothing in it is committed. The project's
 own checks are `make check-floorplan`, `check-flow`, `skew`, `scan-sim`,
 `reset-sim`, `equivalence`, `flat-timing`, `top-report`, `phy-skew`,
 `vt-mix`, `ir-drop` and `handoff-check`, each with a `-case` target that
-shows it failing on a faulty input (`handoff-case` for the hand-off).
+shows it failing on a faulty input (`handoff-case` for the hand-off), and
+for release 1.1 `eco-checks`, which runs them on the ECO builds, with
+`eco-compare` and `eco-top-unchanged` (and their `-case` targets).
 
 ## Tools
 
@@ -190,16 +281,19 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest.
 
     scripts/ci.sh
 
-It runs the locked-limit comparison, the reference model's tests, sign-off's
-design, bench, coverage and mutant checks at both levels, the flow at full
-size through routing at each level, the floorplan and scan check, early
-sign-off of each placed level, the flow result gate and the equivalence check
-of each level, and ends with a line `N passed, N failed`. The function checks
-of the two levels run side by side at four jobs each, beside the flows, and
-each early sign-off runs beside the later stages of its level, so CI takes
-about as long as the longer of the two function checks: 20 min 32 s in a
-clean clone of commit edac030 with an empty HOME (top function checks
-1,225 s, top flow 248 s).
+It runs the locked-limit comparison, the reference model's tests, the ECO
+patches, sign-off's design, bench, coverage and mutant checks at both
+levels and its design and bench checks on the ECO lane, the flow at full
+size through routing at each level, the ECO lane and the top with it, the
+floorplan and scan check, early sign-off of each placed level, the flow
+result gate of each build and the equivalence check of each level, and
+ends with a line `N passed, N failed`. The function checks run side by
+side beside the flows, and each early sign-off beside the later stages of
+its level, so CI takes about as long as the top's function checks: 19 min
+38 s in a clean clone of commit f07872c with an empty HOME, `22 passed, 0
+failed` (top function checks 1,175 s, top flow 287 s, ECO lane 116 s),
+with release 1.1's first sign-off run beside it. The later commits change
+the ECO stage's repair and records only.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check
@@ -207,7 +301,12 @@ dropped all ten fakeram_256x64 instances of the top in one read of nine by
 hand, and once stopped part-way in CI, so the check failed on a design that
 it had not read whole. With it off, four reads came out alike and whole.
 This is a fault of that reader, not of the design or of the check's
-verdict, and it is not otherwise worked round.
+verdict, and it is not otherwise worked round. It showed again with the
+randomization off in release 1.1's first run: two reads of the same top
+sources wrote netlists that differ (10,818,556 and 10,819,134 bytes, wires
+numbered apart), and on the one that the run read, the top bench without
+any mutant answered every link request with status 2, so the mutant check
+stopped.
 
 ## Contents
 
@@ -223,3 +322,4 @@ verdict, and it is not otherwise worked round.
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, floorplans, constraints, integration, design review |
 | `runs/` | run table and records |
+| `eco/` | release 1.1: the ECO's patches to the RTL, the model and the benches, and its join list |

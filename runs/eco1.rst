@@ -171,7 +171,23 @@ the top lands, are left out), removes the blocks and checks the final
 lane again. On the rebuilt lane, the two abstract rectangles are gone:
 its M2 to M5 obstructions meet the top's wires at 2 places, the release
 abstract's own 2 pin landings, against 4 in the run of 5260626.
-FIX_VERIFY
+The fix was judged by partial runs on the rebuilt lane only. Its lane
+passes sign-off's frozen (497 cells added, 0 moved, 0 removed, 1,010 nets
+routed again), slack (+17.2 ps setup, +7.0 ps hold), electrical, routing
+and DRC checks, and every own check but the drop sum, which reads the
+sign-off runs of a whole run and was not run. Sign-off's routing check of
+``top_eco1`` on it (``--only routing``) finds no short, but two spacing
+violations remain between the top's wires and the ECO lane's
+obstructions::
+
+  fail rules/Metal_Spacing/M2: inst:u_lane1 and net25769 at 147.699 98.901 um
+  fail rules/Metal_Spacing/M5: inst:u_lane0 and net25423 at 85.932 98.974 um
+
+The first lies at lane 1's north-west corner, beside the ``scan_in[0]``
+pin, where the ECO's route moved the pin's own wire to clear a block. A
+second attempt, with every block grown by the layers' spacing and none
+within 0.05 um of a lane pin, left both and a third (corner spacing on
+M2), and was not kept. The routing of ``top_eco1`` therefore stays open.
 
 The own checks of the release 1.1 run are given in the following table.
 
@@ -253,8 +269,9 @@ that is not the one signed off.
 
 The items that stay open on release 1.1 are the following.
 
-* ``top_eco1:routing``: the four shorts of the release 1.1 run, fixed in
-  commit bbc9d37 as section 5 gives, which no whole run has judged.
+* ``top_eco1:routing``: the four shorts of the release 1.1 run are gone in
+  commit bbc9d37, but two spacing violations between the top's wires and
+  the ECO lane's remain (section 5), and no whole run has judged it.
 * ``lane_eco1:gatesim:final/test=late_clocks``, a defect of release 1.0.
   With ``clk_wd`` not yet running and ``tx_rst_n`` low, ``tx_room`` is
   ``~hold & ~reader_hold & (used <= 4)`` of the TX FIFO's core side, whose

@@ -30,7 +30,8 @@ Release 1.1, `runs/eco1.rst`). Its layouts are built and every own check
 passes on them, but in its run (commit 5260626) the ECO lane ends
 SIGNOFF OPEN on one gate-level run that shows a defect of release 1.0,
 and the top with it SIGNOFF FAIL on four shorts between its wires and the
-ECO lane's, which commit bbc9d37 fixes without a whole run since. The
+ECO lane's, which commit bbc9d37 clears to two spacing violations, judged
+by a partial run only. The
 release configurations end SIGNOFF PASS again in the same run. The open
 items are listed in that section.
 
@@ -151,12 +152,12 @@ LEF, Liberty and GDS.
 
 | Item | Release 1.1 |
 |---|---|
-| Commit | 5260626 (run); bbc9d37 fixes the top routing shorts, judged by partial runs only |
+| Commit | 5260626 (run); bbc9d37 clears the top's routing shorts to two spacing violations, judged by partial runs only |
 | Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (22:41 to 00:54, 2 h 13 min) |
 | Lane (release layout rebuilt) | SIGNOFF PASS, 27 passed |
 | Top (release layout rebuilt) | SIGNOFF PASS, 29 passed |
 | ECO lane | SIGNOFF OPEN (lane_eco1), 27 passed; open: gatesim, a release 1.0 defect (below) |
-| Top with the ECO lane | SIGNOFF FAIL (top_eco1), 26 passed; failed: routing, 4 shorts on M5 (fixed in bbc9d37, below); open: frozen (tool), levels, goals (tool) |
+| Top with the ECO lane | SIGNOFF FAIL (top_eco1), 26 passed; failed: routing, 4 shorts on M5 (two spacing violations left in bbc9d37, below); open: frozen (tool), levels, goals (tool) |
 | Own checks | every own check passes on the release builds and on the ECO builds, and `eco-compare` and `eco-top-unchanged` pass |
 | Hand-off | `make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1`: 15 s, both folders checked, manifests naming SIGNOFF OPEN and FAIL |
 
@@ -197,7 +198,11 @@ Open on release 1.1:
 - The four shorts of the release 1.1 run: a net that the ECO rerouted took
   M5 tracks near two lanes' north edges where the top routes pin access,
   which the release abstract left open. Commit bbc9d37 blocks the top's M2
-  to M5 wires over the lanes while the ECO routes. FIX_README
+  to M5 wires over the lanes while the ECO routes. On its rebuilt lane,
+  sign-off's routing check of the top finds no short, but two spacing
+  violations remain (M2 at lane 1's north-west corner, M5 near lane 0's
+  north edge), so the top's routing stays open (`runs/eco1.rst`,
+  section 5).
 `make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1` writes
 release 1.1's folders under `build/handoff/release-1.1/`, with the files
 of release 1.0's table below, each manifest naming its ECO run and
@@ -289,11 +294,10 @@ floorplan and scan check, early sign-off of each placed level, the flow
 result gate of each build and the equivalence check of each level, and
 ends with a line `N passed, N failed`. The function checks run side by
 side beside the flows, and each early sign-off beside the later stages of
-its level, so CI takes about as long as the top's function checks: 19 min
-38 s in a clean clone of commit f07872c with an empty HOME, `22 passed, 0
-failed` (top function checks 1,175 s, top flow 287 s, ECO lane 116 s),
-with release 1.1's first sign-off run beside it. The later commits change
-the ECO stage's repair and records only.
+its level, so CI takes about as long as the top's function checks: 17 min
+42 s in a clean clone of commit 8ff8a11 with an empty HOME, `22 passed, 0
+failed` (top function checks 1,059 s, ECO lane 83 s), with partial
+sign-off runs beside it. Commits after 8ff8a11 change records only.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

@@ -97,6 +97,9 @@ step top_equivalence  make equivalence LEVEL=top
 # wires, then the top with the ECO lane, each with its flow gate
 step eco_lane         make eco-lane
 step eco_lane_result  make check-flow LEVEL=lane BUILD=build/lane_eco1 ECO_STAGE=eco1 CHECK_STAGE=eco1
+# The arc comparison must fail a view with one moved value. Its run on the
+# ECO build fails today (README, open items) and is left to make signoff.
+step eco_arcs_case    make eco-arcs-case
 step eco_top          make eco-top
 step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1 CHECK_DB=build/top_eco1/final.odb
 

@@ -26,7 +26,7 @@ RELEASE_TOP   = build/top
 ECO_LANE_RTL  = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f))
 ECO_TOP_RTL   = $(addprefix $(ECO_SRC)/,$(shell cat rtl/lane/files.f rtl/top/files.f))
 
-.PHONY: eco eco-src eco-lane eco-top eco-checks eco-compare eco-compare-case eco-image eco-top-unchanged eco-top-unchanged-case
+.PHONY: eco eco-src eco-lane eco-top eco-checks eco-compare eco-compare-case eco-arcs eco-arcs-case eco-image eco-top-unchanged eco-top-unchanged-case
 
 # Builds that make handoff collects for each release
 HANDOFF_BUILD_1.0_lane =
@@ -216,6 +216,7 @@ eco-checks:
 	$(MAKE) vt-mix $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) ir-drop $(ECO_TOP_CHECK) || status=1; \
 	$(MAKE) eco-compare || status=1; \
+	$(MAKE) eco-arcs || status=1; \
 	$(MAKE) eco-top-unchanged || status=1; \
 	exit $$status
 
@@ -233,6 +234,30 @@ eco-compare:
 	  && echo "pass  PHY pin order of the ECO top equals doc/top_phy_pins.csv" \
 	  || { echo "FAIL  PHY pin order of the ECO top differs from doc/top_phy_pins.csv"; status=1; }; \
 	exit $$status
+
+# The lane's pin timing in each timing view against the release view: the
+# change must leave the arcs of stop_fail, up_* and the PHY pins as they
+# were (the other pins are listed where they moved).
+ECO_ARC_PINS = stop_fail 'up_*' 'tx_data*' tx_valid tx_flush tx_fclk 'rx_data*' rx_valid rx_clk
+
+eco-arcs:
+	@status=0; for corner in slow typical fast; do \
+	  python3 scripts/eco_arcs.py --release $(RELEASE_LANE)/$(DESIGN_TOP)_$$corner.lib \
+	    --eco $(ECO_LANE)/$(DESIGN_TOP)_$$corner.lib --pins $(ECO_ARC_PINS) \
+	    --output $(ECO_LANE)/reports/arcs_$$corner.rpt > /dev/null || status=1; \
+	  tail -1 $(ECO_LANE)/reports/arcs_$$corner.rpt | sed "s/^/$$corner: /"; \
+	  grep -E "^(FAIL|info)" $(ECO_LANE)/reports/arcs_$$corner.rpt | head -20; \
+	done; exit $$status
+
+# A copy of the ECO lane's slow view with one clock-to-output value of
+# stop_fail 2 ps later must fail the arc comparison.
+eco-arcs-case:
+	@mkdir -p $(ECO_LANE)/cases
+	@python3 tests/cases/eco_arcs_fault.py $(ECO_LANE)/$(DESIGN_TOP)_slow.lib $(ECO_LANE)/cases/arcs_slow.lib
+	@if python3 scripts/eco_arcs.py --release $(ECO_LANE)/$(DESIGN_TOP)_slow.lib --eco $(ECO_LANE)/cases/arcs_slow.lib \
+	    --pins $(ECO_ARC_PINS) --output $(ECO_LANE)/cases/arcs_slow.rpt > /dev/null; then \
+	  echo "the arc comparison passed a clock-to-output value moved by 2 ps"; exit 1; \
+	else grep FAIL $(ECO_LANE)/cases/arcs_slow.rpt; echo "the arc comparison failed the moved value, as it must"; fi
 
 # The top's own layout is the release's: its DEF, netlist and parasitics
 # must be byte-equal to the release build's, so that no cell is added or

@@ -503,6 +503,13 @@ lane skew report and of the PHY skew report, at SS and FF, to within 1 ps
 of the release build's, and the ECO top's PHY pin order to
 ``doc/top_phy_pins.csv``. ``make eco-compare-case`` must see it fail on a
 copy of the lane's SS report with one TX skew moved by 2 ps.
+``make eco-arcs`` compares every timing table of the lane's pins in the
+ECO lane's slow, typical and fast views with the release view of the same
+corner, reading the ECO table at the release table's points, and holds
+``stop_fail``, ``up_*`` and the PHY pins to within 1 ps; ``make
+eco-arcs-case`` must see it fail on a copy of the slow view with one
+``stop_fail`` value moved by 2 ps. It fails on the ECO build today
+(``runs/eco1.rst``, section 7).
 ``make signoff`` runs ``make eco``, sign-off of ``signoff/lane_eco1.toml``
 and ``signoff/top_eco1.toml`` after the release configurations, and
 ``make eco-checks`` after the release's own checks.

@@ -121,7 +121,7 @@ is unchanged) but lane 5's ``up_data[8]`` to its fail log's input
 register, +0.07 ps: the ECO lane's clock-to-output arc of ``up_data[8]``
 at SS is 10.5 ps later than the release lane's (392.5 against 382.0 ps at
 the table's first point). The ECO has moved the lane's output arcs, against
-the issue's rule that no timing of ``stop_fail`` or ``up_*`` changes
+the ECO's rule that no timing of ``stop_fail`` or ``up_*`` changes
 (section 7). The flat timing of the top with the ECO lanes gives the same
 picture: ``clk_core`` setup at SS +3.1 ps, against +13.4 ps with the
 release lanes.
@@ -343,34 +343,61 @@ that is not the one of the run of section 5.
 
 The items that stay open on release 1.1 are the following.
 
-* The ECO moves the lane's output arcs, against the issue's rule that no
-  timing of ``stop_fail`` or ``up_*`` changes. Between the release lane's
-  and the ECO lane's slow views, the clock-to-output tables of ``up_data``
-  differ by up to 34.5 ps (``up_data[7]``, at a table corner), those of
-  ``stop_fail`` by 7.3 ps, ``up_kind`` 2.5, ``tx_room`` 1.6 and
-  ``up_valid`` 1.3 ps; ``phy_dly`` and ``phy_vref`` by up to 36.0 ps. The
-  TX arcs (``clk_wd``) and the RX figures move by under 0.5 ps. The run of
-  5260626 had the same kind of change (``up_data`` 31.6 ps, ``stop_fail``
-  3.3 ps), unseen then. Two causes were found in the netlists and DEFs of
-  the two levels: the ECO joins new flops to ``clk_core`` leaves that also
-  clock output registers (4 of its 19 leaves, among them ``up_data[0]`` to
-  ``up_data[19]``'s), and the router moved released wires on 16 output
-  paths beside its changes (``stop_fail``, ten ``up_data`` bits,
-  ``tx_data[148]`` and four ``scan_out``). The top still meets timing
-  (+0.07 ps setup at func SS, section 3), but the margin is gone. A
-  scratch build of 3b2a2a6 that left the 40 leaves of output registers out
-  of the clock joins cut the ``phy_dly`` change from 36.0 to 3.2 ps and
-  raised the flow's setup slack at SS from +3.1 to +8.9 ps, but left
-  ``up_data`` at 29.4 ps and ``stop_fail`` at 8.7 ps: the moved wires are
-  the main cause. It was not kept, since alone it does not meet the rule
-  and no sign-off run judged it. A second scratch build also marked the 942
-  nets of the output paths special around each detailed route, keeping
-  their regular wires: the router then left 21 violations and shorted two
-  of them (``up_data[7]`` and ``up_data[8]``'s buffer nets), so it does not
-  take a special net's regular wire as a fixed shape. The fix, not made
-  here: both the leaves and holding the output paths' wires while the
-  change routes, as special wires in a session from the DEF, judged by a
-  whole run.
+* The ECO moves the lane's output arcs, against the ECO's rule that no
+  timing of ``stop_fail`` or ``up_*`` changes. ``make eco-arcs``
+  (commit eeb7dbf) reads every timing group of the lane's pins in the ECO
+  and release views, reads the ECO table at the release table's points,
+  and holds ``stop_fail``, ``up_*`` and the PHY pins to 1 ps. On a rebuild
+  of the ECO lane (layout scripts of 3b2a2a6, 483 cells added, 0 moved,
+  flow slack +3.1 ps setup at SS; run lane_eco1-arcs-1 of
+  ``runs/runs.csv``) it fails::
+
+    slow:    FAIL  712 deciding pins, largest change 12.34 ps, 59 failures
+    typical: FAIL  712 deciding pins, largest change 8.36 ps, 36 failures
+    fast:    FAIL  712 deciding pins, largest change 8.91 ps, 29 failures
+
+  At the slow view 56 ``up_data`` pins move by more than 1 ps (the most
+  ``up_data[8]``, 12.34 ps, and ``up_data[7]``, 11.51 ps, clock-to-output
+  fall), ``stop_fail`` by 5.20 ps, and ``up_kind`` and ``up_valid`` by
+  over 1 ps; every PHY pin stays within 0.52 ps. Among the pins that don't
+  decide, ``phy_dly`` moves by up to 3.8 ps and ``tx_room`` by 1.6 ps
+  (the ``tx_room`` fix). ``make eco-arcs-case`` sees the check fail a view
+  with one ``stop_fail`` value moved by 2 ps. An earlier uncommitted
+  comparison had given 34.5 ps on ``up_data[7]`` and 7.3 ps on
+  ``stop_fail``; its method was not kept, and these figures replace it.
+  The top still meets timing with the ECO lane (+0.07 ps setup at func SS,
+  section 3), but the margin is gone. Two causes were found in the
+  netlists and DEFs of the two levels: the ECO joins new flops to
+  ``clk_core`` leaves that also clock output registers (4 of its 19
+  leaves, among them ``up_data[0]`` to ``up_data[19]``'s), and the router
+  moved released wires on 16 output paths beside its changes
+  (``stop_fail``, ten ``up_data`` bits, ``tx_data[148]`` and four
+  ``scan_out``). Three scratch builds tried fixes, none kept:
+
+  - Leaving the 40 leaves of output registers out of the clock joins cut
+    the ``phy_dly`` change from 36.0 to 3.2 ps (by the earlier comparison)
+    and raised the flow's setup slack at SS from +3.1 to +8.9 ps, but left
+    ``up_data`` at 29.4 ps and ``stop_fail`` at 8.7 ps: the moved wires
+    are the main cause.
+  - Marking the 942 nets of the output paths special around each detailed
+    route, keeping their regular wires: the router left 21 violations and
+    shorted two of them (``up_data[7]`` and ``up_data[8]``'s buffer nets),
+    so it does not take a special net's regular wire as a fixed shape.
+  - Both the leaves and 975 output-arc nets (935 from the 411 output ports
+    back to 409 registers, and 40 on those registers' clock paths) held as
+    special wires built from each wire's own shapes, with the regular wire
+    kept (run lane_eco1-hold-1): the router reached 0 violations in its
+    passes, but its end check listed 9,203, of which 9,182 name one net
+    alone (cut shorts, most likely a held net's special vias on its own
+    regular wire's), and extraction stopped on two new nets that touched
+    another net's metal.
+
+  The next form to try is the third with the regular wire taken off the
+  net while it is held and put back after the route, or the route in a
+  session read from the DEF with the held nets as special nets there; each
+  to be judged by ``make eco-arcs``, the route's final check and a whole
+  run. Until then ``make eco-arcs`` fails in ``make eco-checks`` and so in
+  ``make signoff``, as a listed miss.
 
 * tool: ``top_eco1:frozen`` and the goals ``cells_added``, ``cells_moved``
   and ``nets_rerouted``. Frozen stops with "frozen.start is the final

@@ -39,3 +39,5 @@ signoff-lane-9,2026-12-22,3b2a2a6,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,
 signoff-top-7,2026-12-22,3b2a2a6,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run: the release 1.0 top rebuilt, SIGNOFF PASS"
 signoff-lane_eco1-2,2026-12-22,3b2a2a6,lane,signoff,40894,7399.8,63.6,16.8,0.0,7.0,0,0,"release 1.1 run: ECO lane SIGNOFF PASS, 28 passed; frozen 483 added, 0 moved, 0 removed, 993 nets rerouted; gatesim 24 of 24; late_clocks 200 of 200 random starts by hand"
 signoff-top_eco1-2,2026-12-22,3b2a2a6,top,signoff,52269,7585.9,46.6,0.1,0.0,3.1,0,0,"release 1.1 run: top with the ECO lane SIGNOFF OPEN, 28 passed, routing passes; open frozen and goals (tool); setup +0.07 ps at func SS on lane 5 up_data[8], whose lane arc the ECO moved"
+lane_eco1-arcs-1,2026-12-22,eeb7dbf,lane,eco1,,,,3.1,,10.8,,,"make eco-arcs on a rebuild of the ECO lane (layout scripts of 3b2a2a6, 483 cells added, 0 moved) against the release lane: FAIL; slow view up_data up to 12.34 ps (56 pins), stop_fail 5.20, up_kind and up_valid over 1 ps; typical 8.36; fast 8.91; every PHY pin within 0.52 ps; eco-arcs-case fails a 2 ps move as it must"
+lane_eco1-hold-1,2026-12-22,dccaec7,lane,eco1,,,,,,,,9203,"scratch, not committed: output-register leaves left out of the clock joins and 975 output-arc nets (935 data, 40 clock path) held as special wires of their own shapes with the regular wire kept; the router reached 0 violations in its passes but its end check listed 9203 (9182 naming one net alone, cut shorts, most likely a held net's special vias on its own regular wire's) and extraction stopped on two nets touching another net's metal"

@@ -192,17 +192,22 @@ Open on release 1.1:
   with a `tool:` reason and leave `top_eco1` SIGNOFF OPEN. `make
   eco-top-unchanged` stands in and holds the top's DEF, netlist and
   parasitics byte-equal to the release's (its case moves one component).
-  The issue's own end, SIGNOFF PASS at both ECO configurations with frozen
+  The ECO's own end, SIGNOFF PASS at both ECO configurations with frozen
   passing, is therefore not reached at `top_eco1`.
-- The ECO moves the lane's output arcs, which the issue holds fixed:
-  between the release and ECO lanes' slow views the clock-to-output tables
-  of `up_data` differ by up to 34.5 ps (at a table corner) and `stop_fail`
-  by 7.3 ps, so the top's setup margin at func SS fell from +1.8 to
+- The ECO moves the lane's output arcs, which the ECO's rules hold fixed.
+  `make eco-arcs` (commit eeb7dbf, run lane_eco1-arcs-1 in
+  `runs/runs.csv`) compares every timing table of the lane's pins in the
+  ECO and release views and fails: at the slow view 56 `up_data` pins
+  move by more than 1 ps (up to 12.34 ps, `up_data[8]`) and `stop_fail` by
+  5.20 ps; typical 8.36 ps, fast 8.91 ps at most; every PHY pin stays
+  within 0.52 ps. The top's setup margin at func SS fell from +1.8 to
   +0.07 ps (still met) and flat timing's `clk_core` margin from +13.4 to
   +3.1 ps. The ECO joins new flops to clock leaves that also clock output
-  registers, and the router moved released wires on 16 output paths. The
-  release 1.1 run of 5260626 had the same kind of change, unseen then. Not
-  fixed here (`runs/eco1.rst`, section 7).
+  registers, and the router moved released wires on 16 output paths.
+  Three scratch builds tried fixes, none kept (`runs/eco1.rst`, section 7).
+  `make eco-arcs` runs in `make eco-checks`, so `make signoff` now fails on
+  it as a listed miss; the release 1.1 run of 3b2a2a6 above predates the
+  check.
 - The `tx_room` fix goes beyond the register that the ECO was to add; it
   is in `eco/tx_room.patch` alone and joins at one register's input, and
   it can be left out by taking that patch and its join line out.
@@ -231,7 +236,7 @@ verdict. `HANDOFF_RELEASE=1.0` writes release 1.0's under
   fixes.
 
 CI time, open before, is met: a clean-clone run of `.ci/run` at commit
-09e4264 with an empty HOME took 19 min 51 s and ended `22 passed, 0
+eeb7dbf with an empty HOME took 27 min 42 s and ended `23 passed, 0
 failed` (the ECO's sources, layout stages and function checks included),
 against the aim of 30 minutes (edac030: 20 min 32 s, 16 passed; 55 minutes for commit 57582ba,
 with the function checks in turn and the early sign-off runs in the flow's
@@ -281,7 +286,8 @@ own checks are `make check-floorplan`, `check-flow`, `skew`, `scan-sim`,
 `vt-mix`, `ir-drop` and `handoff-check`, each with a `-case` target that
 shows it failing on a faulty input (`handoff-case` for the hand-off), and
 for release 1.1 `eco-checks`, which runs them on the ECO builds, with
-`eco-compare` and `eco-top-unchanged` (and their `-case` targets).
+`eco-compare`, `eco-arcs` and `eco-top-unchanged` (and their `-case`
+targets; `eco-arcs-case` also runs in CI).
 
 ## Tools
 

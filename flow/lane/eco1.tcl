@@ -122,6 +122,78 @@ proc release_start_cells {cells status} {
     }
 }
 
+# A wire's shapes, each as its layer and box or its via and place
+proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    set shapes {}
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+        } else {
+            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    lsort $shapes
+}
+
+# The same wire written again with another wire type on every path. The
+# router takes a net whose wire is FIXED as it is and never rips it up;
+# ROUTED gives it back as the flow writes it. The wire's shapes are held
+# equal, or the stage stops.
+proc recode_wire {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set before [wire_shapes $net]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while 1 {
+        set op [$decoder next]
+        switch $op {
+            0  { lappend ops [list path [$decoder getLayer] ""] }
+            4  { lappend ops [list point {*}[$decoder getPoint]] }
+            6  { lappend ops [list via [$decoder getVia]] }
+            7  { lappend ops [list tech_via [$decoder getTechVia]] }
+            8  { lappend ops [list rect {*}[$decoder getRect]] }
+            9  { lappend ops [list iterm [$decoder getITerm]] }
+            10 { lappend ops [list bterm [$decoder getBTerm]] }
+            11 {
+                if {[lindex $ops end 0] ne "path"} { error "eco1: a rule after [lindex $ops end 0] in [$net getName]" }
+                lset ops end 2 [$decoder getRule]
+            }
+            12 break
+            default { error "eco1: the wire of [$net getName] has opcode $op, which the recoding does not take" }
+        }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach item $ops {
+        set values [lrange $item 1 end]
+        switch [lindex $item 0] {
+            path {
+                lassign $values layer rule
+                if {$rule eq ""} { $encoder newPath $layer $type } else { $encoder newPath $layer $type $rule }
+            }
+            point    { $encoder addPoint {*}$values }
+            via      { $encoder addVia {*}$values }
+            tech_via { $encoder addTechVia {*}$values }
+            rect     { $encoder addRect {*}$values }
+            iterm    { $encoder addITerm {*}$values }
+            bterm    { $encoder addBTerm {*}$values }
+        }
+    }
+    $encoder end
+    $net setWireType $type
+    if {[wire_shapes $net] ne $before} { error "eco1: recoding changed the wire of [$net getName]" }
+    return 1
+}
+
 # ================================================================ start
 # ---------------------------------------------------------------- the top's wires
 # The top routes pin access over the lane where the release abstract shows
@@ -190,6 +262,397 @@ puts "eco1: [llength $start_cells] start cells without fill"
 
 global_route -start_incremental
 set before [net_states]
+
+# ================================================================ output arcs
+# No timing at the lane's outputs may change: the views' arcs of stop_fail,
+# up_*, the PHY pins and the rest are the release's. They follow from the
+# nets from each output port back through gates to the registers that
+# launch it, and from those registers' clock paths. Those nets keep their
+# wires: they are made FIXED for each route of the change, which the router
+# neither rips up nor reroutes, and the clock joins leave their leaves out,
+# since a new load on a leaf delays every register on it.
+proc has_clock_pin {inst} {
+    expr {[$inst findITerm CLK] ne "NULL"}
+}
+
+proc arc_nets {} {
+    set nets {}
+    set registers {}
+    set queue {}
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        lappend queue [$bterm getNet]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $nets $net] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set nets $net data
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[has_clock_pin $inst]} {
+                dict set registers $inst 1
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend queue [$input getNet] }
+            }
+        }
+    }
+    # each register's clock path, back to a port through buffers,
+    # inverters, gates and muxes
+    set queue [lmap inst [dict keys $registers] { [$inst findITerm CLK] getNet }]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || ([dict exists $nets $net] && [dict get $nets $net] eq "clock")} continue
+        dict set nets $net clock
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+                # a flop that makes a clock: its own clock path
+                if {[has_clock_pin $inst] && [[$input getMTerm] getName] ne "CLK"} continue
+                lappend queue [$input getNet]
+            }
+        }
+    }
+    return [list $nets [dict size $registers]]
+}
+
+lassign [arc_nets] arc_kinds arc_registers
+set arc_nets [dict keys $arc_kinds]
+set arc_start_shapes {}
+foreach net $arc_nets { dict set arc_start_shapes [$net getName] [wire_shapes $net] }
+set arc_clock_count [llength [lsearch -all -exact [dict values $arc_kinds] clock]]
+puts "eco1: [llength $arc_nets] output-arc nets held, [expr {[llength $arc_nets] - $arc_clock_count}] data and $arc_clock_count clock, from $arc_registers registers"
+
+# Before each route the held nets that still have their wire are made
+# FIXED; a held net that the change had to touch has lost its wire and is
+# named.
+set arc_touched {}
+proc hold_arc_wires {} {
+    set held 0
+    foreach net $::arc_nets {
+        if {[$net getName] in $::arc_freed} continue
+        if {[$net getWire] eq "NULL"} {
+            if {[$net getName] ni $::arc_touched} {
+                lappend ::arc_touched [$net getName]
+                puts "eco1: output-arc net [$net getName] is touched by the change"
+            }
+            continue
+        }
+        if {[$net getWireType] ne "FIXED"} { incr held [recode_wire $net FIXED] }
+    }
+    puts "eco1: [llength $::arc_nets] output-arc nets, $held more of them FIXED for the route"
+}
+
+proc release_arc_wires {} {
+    foreach net [$::block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getWireType] eq "FIXED"} { recode_wire $net ROUTED }
+    }
+}
+
+# A new wire beside a held wire adds its coupling to the held net's load:
+# without blocks, new wires ran along the clk_core trunk and made every
+# output register's clock 5.7 ps later at SS; with the clock's neighbour
+# tracks blocked that fell to 1.3 ps, and the output nets' own neighbours
+# gave up to 2 ps more. The tracks beside each held wire are therefore
+# blocked while the change routes, two each side of a clock wire and one
+# of a data wire, where they are free: a track that a start shape takes, or
+# that comes within two pitches of one along it, stays open, so that no
+# start wire meets a block.
+proc layer_shapes {layers} {
+    set shapes {}
+    foreach net [$::block getNets] {
+        foreach shape [wire_shapes $net] {
+            if {[lindex $shape 0] eq "via"} {
+                set via [$::tech findVia [lindex $shape 1]]
+                if {$via eq "NULL"} { set via [$::block findVia [lindex $shape 1]] }
+                if {$via eq "NULL"} { error "eco1: no via [lindex $shape 1]" }
+                lassign [lrange $shape 2 3] x y
+                foreach box [$via getBoxes] {
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer ni $layers} continue
+                    dict lappend shapes $layer [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                                     [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } elseif {[lindex $shape 0] in $layers} {
+                dict lappend shapes [lindex $shape 0] [lrange $shape 1 4]
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set boxes {}
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lassign [$box getViaXY] x y
+                    foreach vbox [$via getBoxes] {
+                        set layer [[$vbox getTechLayer] getName]
+                        if {$layer ni $layers} continue
+                        dict lappend shapes $layer [list [expr {$x + [$vbox xMin]}] [expr {$y + [$vbox yMin]}] \
+                                                         [expr {$x + [$vbox xMax]}] [expr {$y + [$vbox yMax]}]]
+                    }
+                } else {
+                    set layer [[$box getTechLayer] getName]
+                    if {$layer in $layers} { dict lappend shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+                }
+            }
+        }
+    }
+    foreach bterm [$::block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                if {$layer in $layers} { dict lappend shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Free parts of the range lo..hi after the spans are taken out
+proc free_spans {lo hi spans} {
+    set free [list [list $lo $hi]]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span a b
+        set next {}
+        foreach part $free {
+            lassign $part p q
+            if {$b <= $p || $a >= $q} { lappend next $part; continue }
+            if {$a > $p} { lappend next [list $p $a] }
+            if {$b < $q} { lappend next [list $b $q] }
+        }
+        set free $next
+    }
+    return $free
+}
+
+set keepouts {}
+proc block_held_neighbours {} {
+    set layers {M2 M3 M4 M5 M6}
+    set shapes [layer_shapes $layers]
+    # each layer's direction, pitch, half width and start shapes by the
+    # pitch rows that they cover across the track
+    set info {}
+    foreach name $layers {
+        set layer [$::tech findLayer $name]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set pitch [expr {$horizontal ? [$layer getPitchY] : [$layer getPitchX]}]
+        set rows {}
+        if {[dict exists $shapes $name]} {
+            foreach box [dict get $shapes $name] {
+                lassign $box x0 y0 x1 y1
+                if {$horizontal} { set across [list $y0 $y1]; set along [list $x0 $x1] } else { set across [list $x0 $x1]; set along [list $y0 $y1] }
+                for {set row [expr {[lindex $across 0] / $pitch}]} {$row <= [lindex $across 1] / $pitch} {incr row} {
+                    dict lappend rows $row [concat $across $along]
+                }
+            }
+        }
+        dict set info $name [list $layer $horizontal $pitch [expr {[$layer getWidth] / 2}] $rows]
+    }
+    set count 0
+    set blocks {}
+    foreach net $::arc_nets {
+        if {[$net getWire] eq "NULL"} continue
+        set tracks [expr {[dict get $::arc_kinds $net] eq "clock" ? 2 : 1}]
+        foreach shape [wire_shapes $net] {
+            set name [lindex $shape 0]
+            if {![dict exists $info $name]} continue
+            lassign [dict get $info $name] layer horizontal pitch half rows
+            lassign [lrange $shape 1 4] x0 y0 x1 y1
+            if {$horizontal} { set across [list $y0 $y1]; set along [list $x0 $x1] } else { set across [list $x0 $x1]; set along [list $y0 $y1] }
+            # a wire along the layer's direction only; of a data net only
+            # a run of 3 um or more, since short runs by the pins are
+            # where the new cells need their access
+            set run [expr {[lindex $along 1] - [lindex $along 0]}]
+            if {$run <= [lindex $across 1] - [lindex $across 0]} continue
+            if {$tracks == 1 && $run < [ord::microns_to_dbu 3.0]} continue
+            set center [expr {([lindex $across 0] + [lindex $across 1]) / 2}]
+            # the tracks beside it on its own layer
+            set targets {}
+            foreach side [lrange {-1 1 -2 2} 0 [expr {2 * $tracks - 1}]] {
+                lappend targets [list $name [expr {$center + $side * $pitch}]]
+            }
+            foreach target $targets {
+                lassign $target tname c
+                lassign [dict get $info $tname] tlayer thorizontal tpitch thalf trows
+                set lo [expr {$c - $thalf}]
+                set hi [expr {$c + $thalf}]
+                set taken {}
+                for {set row [expr {$lo / $tpitch - 1}]} {$row <= $hi / $tpitch + 1} {incr row} {
+                    if {![dict exists $trows $row]} continue
+                    foreach item [dict get $trows $row] {
+                        lassign $item a0 a1 l0 l1
+                        if {$a1 <= $lo || $a0 >= $hi} continue
+                        lappend taken [list [expr {$l0 - 2 * $tpitch}] [expr {$l1 + 2 * $tpitch}]]
+                    }
+                }
+                foreach part [free_spans {*}$along $taken] {
+                    lassign $part p q
+                    if {$q - $p < 2 * $tpitch} continue
+                    if {$horizontal} { set box [list $p $lo $q $hi] } else { set box [list $lo $p $hi $q] }
+                    set obstruction [odb::dbObstruction_create $::block $tlayer {*}$box]
+                    lappend blocks $obstruction
+                    dict set ::keepouts $obstruction $box
+                    incr count
+                }
+            }
+        }
+    }
+    puts "eco1: $count tracks beside held wires blocked"
+    return $blocks
+}
+
+# A held wire can take the only access to a new cell's pin. The route's
+# markers name such a net beside a net of the change. The new cells there
+# are moved out of the marker's place, bloated by 1 um, with every start
+# cell held, and the change routed again; after two such rounds a held net
+# still in a marker is freed and named. A marker between a held net and an
+# obstruction (the top's wires, the abstract's gaps and the blocked
+# tracks, all for the route alone) moves and frees nothing.
+set arc_freed {}
+set cells_moved_off 0
+proc report_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [db_name $name]] }
+    return $net
+}
+
+# Markers between a held net and a net of the change: {held nets} {boxes}
+proc held_markers {report} {
+    set found {}
+    set boxes {}
+    set held {}
+    set others 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set held {}
+            set others 0
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [report_net $name]
+                if {$net eq "NULL"} { error "eco1: the marker net $name is not in the database" }
+                if {[$net getWireType] eq "FIXED"} { lappend held $net } else { incr others }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {$others && [llength $held]} {
+                foreach net $held { dict set found $net 1 }
+                lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+            }
+        }
+    }
+    close $file
+    list [dict keys $found] $boxes
+}
+
+proc move_new_cells {boxes} {
+    set bloat [ord::microns_to_dbu 1.0]
+    set blockages {}
+    set cells {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $bloat}]; set y0 [expr {$y0 - $bloat}]
+        set x1 [expr {$x1 + $bloat}]; set y1 [expr {$y1 + $bloat}]
+        foreach inst $::new_cells {
+            if {[catch {$inst getBBox} cell]} continue
+            if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+            if {$inst ni $cells} { lappend cells $inst }
+        }
+        lappend blockages [odb::dbBlockage_create $::block $x0 $y0 $x1 $y1]
+    }
+    if {![llength $cells]} {
+        foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+        return 0
+    }
+    remove_fillers
+    global_route -start_incremental
+    set before [net_states]
+    hold_start_cells $::start_cells
+    detailed_placement -max_displacement {60 30}
+    release_start_cells $::start_cells $::start_status
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+    start_cells_moved "placement off the held wires"
+    set changed [unroute_changed $before]
+    global_route -end_incremental
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    puts "eco1: [llength $cells] new cells moved off held wires: [lmap inst $cells { $inst getName }]; $changed nets routed again"
+    incr ::cells_moved_off [llength $cells]
+    return [llength $cells]
+}
+
+# A blocked track can leave a new net no way through. Where the route's
+# markers name a net of the change beside an obstruction, the blocked
+# tracks within 1 um of the marker are opened again.
+set keepouts_opened 0
+proc open_keepouts {report} {
+    set boxes {}
+    set others 0
+    set obstruction 0
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set others 0
+            set obstruction [string match *obstruction* $sources]
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [report_net $name]
+                if {$net eq "NULL"} { error "eco1: the marker net $name is not in the database" }
+                if {[$net getWireType] ne "FIXED"} { incr others }
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {$others && $obstruction} {
+                lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+            }
+        }
+    }
+    close $file
+    set bloat [ord::microns_to_dbu 1.0]
+    set opened 0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        dict for {obstruction keepout} $::keepouts {
+            lassign $keepout a0 b0 a1 b1
+            if {$a1 < $x0 - $bloat || $a0 > $x1 + $bloat || $b1 < $y0 - $bloat || $b0 > $y1 + $bloat} continue
+            odb::dbObstruction_destroy $obstruction
+            dict unset ::keepouts $obstruction
+            set ::top_blocks [lsearch -all -inline -not -exact $::top_blocks $obstruction]
+            incr opened
+        }
+    }
+    incr ::keepouts_opened $opened
+    return $opened
+}
+
+proc route_change {report} {
+    hold_arc_wires
+    detailed_route -output_drc $report -verbose 1
+    for {set round 1} {$round <= 4} {incr round} {
+        set again 0
+        lassign [held_markers $report] blocking boxes
+        if {[llength $blocking]} {
+            if {$round <= 2 && [move_new_cells $boxes]} {
+                hold_arc_wires
+            } else {
+                foreach net $blocking {
+                    recode_wire $net ROUTED
+                    lappend ::arc_freed [$net getName]
+                }
+                puts "eco1: round $round frees [llength $blocking] held output-arc nets that meet the change's markers: [lmap net $blocking { $net getName }]"
+            }
+            set again 1
+        }
+        set opened [open_keepouts $report]
+        if {$opened} {
+            puts "eco1: round $round opens $opened blocked tracks beside markers of the change"
+            set again 1
+        }
+        if {!$again} break
+        detailed_route -output_drc $report -verbose 1
+    }
+}
 
 # ================================================================ netlist change
 # A reference is {new NET}, {reg INSTANCE PIN}, {port NAME} or
@@ -425,6 +888,7 @@ foreach inst $new_cells {
         set best $net
         set best_distance [distance $here [driver_point $net]]
         foreach copy [buffer_copies $net] {
+            if {$copy ne $net && [dict exists $arc_kinds $copy]} continue
             set point [driver_point $copy]
             if {$point eq ""} continue
             set gap [distance $here $point]
@@ -512,10 +976,12 @@ foreach name $eco_registers {
     foreach leaf $leaves {
         lassign $leaf net leaf_parity
         if {$leaf_parity != $parity} continue
+        if {[dict exists $arc_kinds $net]} continue
         set gap [distance $here [driver_point $net]]
         lappend choices [list $net $gap]
         if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
     }
+    if {![llength $choices]} { error "eco1: every leaf of $name's polarity clocks an output register" }
     set best ""
     set window [ord::microns_to_dbu 10.0]
     while {$best eq ""} {
@@ -527,10 +993,13 @@ foreach name $eco_registers {
         if {$best eq "" || $latency > $best_latency} { set best $net; set best_latency $latency }
       }
       set window [expr {$window * 2}]
+      if {$best eq "" && $window > 4 * [ord::microns_to_dbu 130.0]} { error "eco1: no clock leaf with room for $name" }
     }
     $clk disconnect
     $clk connect $best
     dict lappend clock_joins [$best getName] $name
+    puts [format "eco1: %s joins %s at %.1f ps, %.1f um past the nearest free leaf" $name [$best getName] \
+        [expr {$best_latency * 1e12}] [ord::dbu_to_microns [expr {[distance $here [driver_point $best]] - $nearest}]]]
 }
 dict for {leaf flops} $clock_joins {
     puts "eco1: clock leaf $leaf takes [llength $flops] new flops"
@@ -689,13 +1158,14 @@ puts "eco1: repaired on estimated wires, [corner_slacks]"
 
 # ================================================================ route the change
 set changed [unroute_changed $before]
+lappend top_blocks {*}[block_held_neighbours]
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco1_congestion.rpt
 puts "eco1: $changed nets routed again"
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-detailed_route -output_drc $build_dir/reports/eco1_drc.rpt -verbose 1
+route_change $build_dir/reports/eco1_drc.rpt
 save_stage eco1_route
 
 read_extracted eco1_route
@@ -715,7 +1185,7 @@ if {$needs_repair} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    detailed_route -output_drc $build_dir/reports/eco1_repair_drc.rpt -verbose 1
+    route_change $build_dir/reports/eco1_repair_drc.rpt
     read_extracted eco1_repair
     puts "eco1: repaired, [corner_slacks]"
 }
@@ -728,6 +1198,14 @@ foreach obstruction $top_blocks {
     odb::dbObstruction_destroy $obstruction
 }
 detailed_route -check_only -output_drc $build_dir/reports/eco1_final_drc.rpt -verbose 1
+
+# The held nets go back to ROUTED, and each is held to its start shapes
+release_arc_wires
+set arc_changed {}
+foreach net $arc_nets {
+    if {[wire_shapes $net] ne [dict get $arc_start_shapes [$net getName]]} { lappend arc_changed [$net getName] }
+}
+puts "eco1: [llength $arc_changed] of [llength $arc_nets] output-arc nets have other wires than at the start: $arc_changed"
 
 # ================================================================ result
 set moved 0
@@ -754,6 +1232,12 @@ puts $out [format "%-28s %s" "dead gates swept" [llength $removed]]
 puts $out [format "%-28s %s" "inputs on nearer copies" $moved_inputs]
 puts $out [format "%-28s %s" "clock leaves joined" [dict size $clock_joins]]
 puts $out [format "%-28s %s" "chain link" [$link getName]]
+puts $out [format "%-28s %s" "output-arc nets held" [llength $arc_nets]]
+puts $out [format "%-28s %s" "output-arc nets touched" [llength $arc_touched]]
+puts $out [format "%-28s %s" "output-arc nets freed" [llength $arc_freed]]
+puts $out [format "%-28s %s" "new cells moved off them" $cells_moved_off]
+puts $out [format "%-28s %s" "blocked tracks" "[expr {[dict size $keepouts] + $keepouts_opened}], $keepouts_opened opened again"]
+puts $out [format "%-28s %s" "output-arc wires changed" [llength $arc_changed]]
 lassign $start_slacks setup_ss hold_ss setup_ff hold_ff
 puts $out [format "%-28s setup %.1f hold %.1f (SS), setup %.1f hold %.1f (FF)" "start slack ps" $setup_ss $hold_ss $setup_ff $hold_ff]
 puts $out [format "%-28s setup %.1f hold %.1f (SS), setup %.1f hold %.1f (FF)" "ECO slack ps" \

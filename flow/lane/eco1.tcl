@@ -999,7 +999,7 @@ foreach name $eco_registers {
     $clk connect $best
     dict lappend clock_joins [$best getName] $name
     puts [format "eco1: %s joins %s at %.1f ps, %.1f um past the nearest free leaf" $name [$best getName] \
-        [expr {$best_latency * 1e12}] [ord::dbu_to_microns [expr {[distance $here [driver_point $best]] - $nearest}]]]
+        $best_latency [ord::dbu_to_microns [expr {[distance $here [driver_point $best]] - $nearest}]]]
 }
 dict for {leaf flops} $clock_joins {
     puts "eco1: clock leaf $leaf takes [llength $flops] new flops"

@@ -448,7 +448,9 @@ after the release flow, all from committed files.
      nearest buffered copy of the signal.
    * Each new flop joins a ``clk_core`` leaf net near it, the latest of the
      leaves within 10 um of the nearest, and a leaf takes at most three new
-     flops.
+     flops. The leaves of the output registers (below) are left out, since
+     a new load on a leaf delays every register on it; the log gives each
+     flop's leaf and its clock arrival at the start.
    * The new flops form one run in serpentine order, put into the
      ``clk_core`` chain link nearest them, and every chain is traced from
      its scan output to write ``reports/scan_chains.rpt`` anew.
@@ -458,6 +460,31 @@ after the release flow, all from committed files.
      the extracted wires where they leave a miss.
    * Only nets whose pins changed lose their wires, and global and detailed
      routing run incrementally. The fill is placed again.
+   * The lane's output arcs are held, since the ECO may change no timing
+     of ``stop_fail`` or ``up_*``. The stage traces every net from each
+     output port back through gates to the registers that launch it, and
+     those registers' clock paths back to the ports: 939 data and 95 clock
+     nets from 409 registers. A new cell's input takes no buffered copy
+     among them. For each detailed route of the change their wires are
+     written again with the wire type FIXED, which the router neither rips
+     up nor reroutes, and after the final check they are given back as
+     ROUTED; each is then compared with its start shapes, and the summary
+     counts those that differ and those that the change had to touch.
+   * A new wire beside a held wire adds coupling to it: with the held wires
+     alone, new wires along the ``clk_core`` trunk made every output
+     register's clock 5.7 ps later at SS. While the change routes, the
+     free tracks beside each held wire are therefore blocked too, two each
+     side of a clock wire and one each side of a data wire's runs of 3 um
+     or more. A track that a start shape takes, or that comes within two
+     pitches of one along it, stays open, so that no start wire meets a
+     block.
+   * Where the route's markers name a held net beside a net of the change,
+     the new cells within 1 um of the marker are moved out of it (a
+     placement blockage over the marker, every start cell locked) and the
+     change is routed again; after two such rounds a held net still in a
+     marker would be given back as ROUTED and named in the summary. Where a
+     marker names a net of the change beside a block, the blocked tracks
+     within 1 um of it open again.
    * While the change is routed, the top's signal wires over the lane on M2
      to M5 are lane obstructions: ``scripts/eco_top_wires.py`` reads them
      from the routed release top, wires at their width, vias with their
@@ -475,9 +502,11 @@ after the release flow, all from committed files.
      past the outline, so that a gap at the edge is blocked at its full
      width. Every changed lane wire near the edges then keeps inside the
      release abstract's obstructions.
-   * The obstructions are removed after the route, and the layout is checked
-     again without them (``reports/eco1_final_drc.rpt``, which the flow
-     gate reads).
+   * The obstructions and blocked tracks are removed after the route, and
+     the layout is checked again without them
+     (``reports/eco1_final_drc.rpt``, which the flow gate reads). The
+     router's markers during the route that name a held net beside a block
+     are not layout faults and are gone in that check.
    * The stage fails if a start cell has moved or gone. It writes
      ``eco1.odb``, the final database, DEF, netlist and parasitics as the
      release finish stage does, and ``reports/eco1_summary.rpt``.

@@ -497,11 +497,11 @@ SRAM models                        typical-only views with a 10% derate        e
                                                                                touches an SRAM is an estimate (section 9)
 DRC coverage                       516 of 2,576 top windows, 36 of 130 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
-Release 1.1 lane output arcs       clock-to-output of ``up_data`` up to 12.3   the top meets timing with the ECO lane's views
-                                   ps and of ``stop_fail`` up to 5.2 ps off    (+0.07 ps setup at func SS, lane 5's
-                                   release 1.0's (slow views, ``make           ``up_data[8]``); a chip that retimed the
-                                   eco-arcs``)                                 lane's outputs must take the 1.1 views;
-                                                                               runs/eco1.rst, section 7
+Release 1.1 lane output arcs       clock-to-output of ``up_data`` up to 4.6    the top meets timing with the ECO lane's views
+                                   ps and of ``stop_fail`` up to 2.4 ps off    at its release margin (+1.8 ps setup at func
+                                   release 1.0's (slow views, ``make           SS); a chip that retimed the lane's outputs
+                                   eco-arcs``)                                 must take the 1.1 views; runs/eco1.rst,
+                                                                               section 7
 ``tx_room`` at power-up            release 1.0: high at some power-up states   fixed in release 1.1 (``room`` held low by
                                    while the TX reset is low and ``clk_wd``    the core's view of the TX reset); release
                                    has not run (7 of 140 random starts of the  1.1 passes the run at 200 of 200 random

@@ -11,8 +11,10 @@ routed lane of release 1.0, without a new layout of either level, and
 carries the fix of a release 1.0 defect of ``tx_room`` that its sign-off
 showed. This record gives the change, what the ECO stage did to the lane,
 the timing and PHY figures before and after, the verdicts of the release
-1.1 run of commit 3b2a2a6, the causes and fixes met on the way, and what
-is open or was not run.
+1.1 run of commit e24b63a, the causes and fixes met on the way, and what
+is open or was not run. The release 1.1 run of commit 3b2a2a6, before the
+output arcs were held, is kept in ``runs/runs.csv`` (signoff-lane-9,
+signoff-top-7, signoff-lane_eco1-2, signoff-top_eco1-2).
 
 1. Change
 =========
@@ -62,7 +64,7 @@ wrote ``reports/eco1_summary.rpt``, which reads as follows in the release
 
 ::
 
-  cells added                  483
+  cells added                  502
   start cells moved            0
   start cells resized          0
   start cells removed          0
@@ -70,22 +72,33 @@ wrote ``reports/eco1_summary.rpt``, which reads as follows in the release
   inputs on nearer copies      34
   clock leaves joined          19
   chain link                   u_first_fail.first_word\[120\]$_DFF_P_
+  output-arc nets held         1034
+  output-arc nets touched      0
+  output-arc nets freed        0
+  new cells moved off them     5
+  blocked tracks               8927, 128 opened again
+  output-arc wires changed     0
   start slack ps               setup 13.2 hold 10.9 (SS), setup 24.8 hold 5.4 (FF)
-  ECO slack ps                 setup 3.1 hold 10.8 (SS), setup 24.8 hold 5.3 (FF)
+  ECO slack ps                 setup 4.6 hold 11.0 (SS), setup 24.8 hold 5.4 (FF)
 
-The 483 cells are the 301 of the cones, the 48 OR gates and one AND gate
-of the joins, and 133 buffers that repair added on the changed nets. The
+The 502 cells are the 301 of the cones, the 48 OR gates and one AND gate
+of the joins, and 152 buffers that repair added on the changed nets. The
 slack in the summary is the flow's, on its own extraction. Sign-off's
-frozen check counts the same: ``cells_added`` 483, ``cells_moved`` 0,
-``cells_removed`` 0, ``cells_resized`` 0, and ``nets_rerouted`` 993 (goals
-600, 0 and 50). The nets routed again are every net with a new pin (the
-19 clock leaves, the scan and reset copies, the compare register's EDC
-bits, the response registers' and the ``room`` register's inputs), every
-net of the new cells, and released nets that the router moved beside
-them. While the change routes, 5,089 rectangles of the top's wires over
-the lanes and 742 gaps of the release abstract near the lane's edges are
-blocked (``doc/flow.rst``, section 11); the final check of the lane
-without the blocks has no marker.
+frozen check counts the same: ``cells_added`` 502, ``cells_moved`` 0,
+``cells_removed`` 0, ``cells_resized`` 0, and ``nets_rerouted`` 1,471 (goals
+600, 0 and 50; ``nets_rerouted`` is no goal of the lane). The nets routed
+again are every net with a new pin (the 19 clock leaves, the scan and
+reset copies, the compare register's EDC bits, the response registers' and
+the ``room`` register's inputs), every net of the new cells, and released
+nets that the router moved beside them, more than before (993) since the
+held output-arc wires and the blocked tracks beside them leave it less
+room. The 1,034 output-arc nets (section 6) are held FIXED while the change
+routes and none of their wires changed; 5 new cells whose pins met a held
+wire were moved off it. While the change routes, 5,089 rectangles of the
+top's wires over the lanes, 742 gaps of the release abstract near the
+lane's edges and 8,927 free tracks beside the held wires (128 of them
+opened again beside the change's markers) are blocked (``doc/flow.rst``,
+section 11); the final check of the lane without the blocks has no marker.
 
 The new flops take 19 leaves of the ``clk_core`` tree, at most three each,
 and form one run of 48 in chain 3 (8L+3 at the top), which grows from
@@ -95,7 +108,7 @@ flops, and on the top with the ECO lanes all 68 chains and 99,295 flops.
 The new cells lie in the middle of the lane, as
 ``doc/images/lane_eco1_routed.png`` shows (ECO gates in one colour, the new
 flops in another, wires left out). The lane's placed instances grow from
-40,411 to 40,894, its cell area from 7,340.3 to 7,399.8 um2 and its routed
+40,411 to 40,913, its cell area from 7,340.3 to 7,401.9 um2 and its routed
 utilization from 63.1% to 63.6% (lane_eco1).
 
 3. Timing
@@ -107,24 +120,20 @@ the release 1.1 run, in ps, at the worst mode and corner of each.
 ==========  ========  ====================================  ===================================
 Level       Check     Release 1.0 (signoff-lane-7, -top-5)  Release 1.1 (lane_eco1, top_eco1)
 ==========  ========  ====================================  ===================================
-lane        setup     +18.2 (func SS)                       +16.8 (func SS)
-lane        hold      +7.2 (shift FF)                       +7.0 (shift FF)
-top         setup     +1.8 (func SS)                        +0.1 (func SS)
+lane        setup     +18.2 (func SS)                       +17.7 (func SS)
+lane        hold      +7.2 (shift FF)                       +7.3 (shift FF)
+top         setup     +1.8 (func SS)                        +1.8 (func SS)
 top         hold      +3.1 (func SS)                        +3.1 (func SS)
 ==========  ========  ====================================  ===================================
 
 The lane's worst setup path ends at a response register's input, behind
-the join's OR (``u_fail_report.response[26]`` in the flow's report). The
-top is timed with the ECO lane's views. Its worst setup path is no longer
-the release's (the core reset synchronizer to fail log 0, +1.8 ps, which
-is unchanged) but lane 5's ``up_data[8]`` to its fail log's input
-register, +0.07 ps: the ECO lane's clock-to-output arc of ``up_data[8]``
-at SS is 10.5 ps later than the release lane's (392.5 against 382.0 ps at
-the table's first point). The ECO has moved the lane's output arcs, against
-the ECO's rule that no timing of ``stop_fail`` or ``up_*`` changes
-(section 7). The flat timing of the top with the ECO lanes gives the same
-picture: ``clk_core`` setup at SS +3.1 ps, against +13.4 ps with the
-release lanes.
+the join's OR. The top is timed with the ECO lane's views. Its worst setup
+path is the release's again (the core reset synchronizer to fail log 0's
+``up_data_q[45]``, +1.78 ps); in the release 1.1 run of 3b2a2a6 it had
+been lane 5's ``up_data[8]`` to its fail log's input register, +0.07 ps,
+since that ECO lane's clock-to-output arc of ``up_data[8]`` at SS was
+10.5 ps later than the release lane's. The ECO still moves the lane's
+output arcs, by up to 4.59 ps at SS (section 7).
 
 4. PHY figures
 ==============
@@ -153,18 +162,19 @@ Top PHY pins: clk_wd insertion (lane 5)         146.1             146.1
 The comparison reports are ``build/lane_eco1/reports/compare_ss.rpt`` and
 ``compare_ff.rpt``, and ``build/top_eco1/reports/compare_ss.rpt`` and
 ``compare_ff.rpt``. Of the lane's clock figures, ``clk_core`` skew grew from
-17.6 to 21.6 ps at SS (at most 60), and its latest insertion from 202.7 to
-207.2 ps (at most 250), from the new flops' loads on their leaves. These
+17.6 to 20.0 ps at SS (at most 60), and its latest insertion from 202.7 to
+205.3 ps (at most 250), from the new flops' loads on their leaves. These
 figures are not PHY figures and are not held by the comparison.
 
 5. Verdicts
 ===========
 
 The release 1.1 run was one ``make signoff NUM_THREADS=4 SIGNOFF_JOBS=10
-SIGNOFF_ARGS=--record`` in a fresh clone of commit 3b2a2a6, with ``build/``
-a link to an empty folder, from 03:14 to 05:39 (2 h 25 min). It builds both
+SIGNOFF_ARGS=--record`` in a fresh clone of commit e24b63a, with ``build/``
+a link to an empty folder, from 18:09 to 20:36 (2 h 27 min). It builds both
 release layouts, the ECO lane and the top with it, and runs the four
-sign-off configurations and every own check. The verdicts are given in the
+sign-off configurations and every own check. The make target fails, on
+``make eco-arcs`` alone (section 7). The verdicts are given in the
 following table.
 
 ==================  =================  ===============================================
@@ -177,7 +187,7 @@ Configuration       Verdict            Checks
                                        ``tool:`` rows, section 7)
 ==================  =================  ===============================================
 
-``top_eco1`` passes routing (5 of 5, 1,546 s), DRC, LVS, levels, slack,
+``top_eco1`` passes routing (5 of 5, 1,411 s), DRC, LVS, levels, slack,
 the bench (31 of 31), gate-level runs (22 of 22) and mutants (96.7% and
 85%, the same survivors as release 1.0). Its goals ``cells_added``,
 ``cells_moved`` and ``nets_rerouted`` take their figures from frozen and
@@ -186,9 +196,9 @@ stay open with it. Sign-off excerpts::
   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS lane_eco1: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
-  OPEN  frozen       0 of 1 items passed, 19 s
+  OPEN  frozen       0 of 1 items passed, 16 s
           error run: frozen.start is the final layout itself [open: tool: ...]
-  PASS  routing      5 of 5 items passed, 1546 s
+  PASS  routing      5 of 5 items passed, 1411 s
   PASS  levels       1 of 1 items passed, 0 s
   OPEN  goals        3 of 6 items passed, 0 s
   SIGNOFF OPEN top_eco1 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
@@ -206,10 +216,10 @@ Four-state reset                            lane 6,287 registers known; top 55,4
                                             6,335; ECO top 55,805; no control output unknown
 Equivalence                                 proved at all four builds
 Lane skew (SS / FF)                         release and ECO lane pass; ECO ``clk_core`` skew
-                                            21.6 / 17.6 ps (17.6 / 14.4 in the release)
-Flat timing, func (SS)                      ``clk_core`` +13.4 ps with release lanes, +3.1 ps with
+                                            20.0 / 16.4 ps (17.6 / 14.4 in the release)
+Flat timing, func (SS)                      ``clk_core`` +13.4 ps with release lanes, +4.6 ps with
                                             ECO lanes; every clock met at SS and FF
-Flat timing, shift                          ``scan_clk`` hold +12.8 / +12.7 ps (SS), +6.1 ps (FF)
+Flat timing, shift                          ``scan_clk`` hold +12.8 / +12.9 ps (SS), +6.1 ps (FF)
 Top report, PHY skew                        pass at both builds
 Vt mix                                      ECO lane 7.1% SLVT (release 6.8%), every level at
                                             most 35%
@@ -219,12 +229,15 @@ ECO comparison                              0 figures out of tolerance at SS and
                                             ``doc/top_phy_pins.csv``
 Top unchanged                               DEF, netlist and parasitics byte-equal: 0 cells
                                             added, 0 moved, 0 nets rerouted
+Output arcs (``eco-arcs``)                  FAIL: largest change 4.59 ps slow, 3.06 typical,
+                                            1.91 fast against 1 ps (section 7)
 ==========================================  ======================================================
 
 ``make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1`` on
-that build took 3 min 54 s and checked both folders (14 files for the lane,
-13 for the top); the manifests name ``lane_eco1`` with SIGNOFF PASS and
-``top_eco1`` with SIGNOFF OPEN.
+that build took 18 s and checked both folders (14 files for the lane, 13
+for the top); the manifests name ``lane_eco1`` with SIGNOFF PASS and
+``top_eco1`` with SIGNOFF OPEN, and commit e24b63a with the tree dirty in
+one path, ``runs/signoff.csv``, which the run's ``--record`` had written.
 
 6. Causes and fixes
 ===================
@@ -338,72 +351,79 @@ that is not the one of the run of section 5.
   built bench, run again by hand on the same netlist, passed
   ``late_clocks`` at all 200 random starts 1 to 200.
 
+* The output arcs. ``make eco-arcs`` found the ECO lane of 3b2a2a6's
+  scripts moving the lane's output arcs by up to 12.34 ps at SS (run
+  lane_eco1-arcs-1). Its path reports against the release lane's, in the
+  views' own setting, and the scratch builds of ``runs/runs.csv``
+  (lane_eco1-hold-2 to -7) gave four causes, each fixed in commit e24b63a
+  (``doc/flow.rst``, section 11):
+
+  - new flops on the leaves that clock output registers: those leaves are
+    left out of the clock joins;
+  - released output wires moved by the router beside its changes: the
+    1,034 output-arc nets (939 data from the output ports back to 409
+    registers, 95 on those registers' clock paths) are written again as
+    FIXED wires for each route and given back as ROUTED after it. Marking
+    them special had not held them (lane_eco1-hold-1);
+  - new wires beside the held wires: the ``clk_core`` trunk kept its
+    shapes but gained their coupling (``clknet_2_2__f`` 11.5 to 15.2 fF),
+    and every output register's clock came 5.7 ps later at SS (hold-2).
+    With the free tracks beside the held clock wires blocked, that part
+    fell to 1.3 ps (hold-3), and with those beside the data wires' runs of
+    3 um or more too, to 0.3 to 0.7 ps (hold-5). Blocks beside every data
+    run left 270 router markers (hold-4), so the short runs by the pins
+    stay open, and blocks within 1 um of a change's marker open again;
+  - two held nets given back to the router where a new flop's pins met
+    them put 6.5 ps on ``up_data[7]`` and ``up_data[8]`` (hold-3): the new
+    cells in such a marker are now moved off it instead (5 cells, no held
+    net freed).
+
+  The largest change at SS fell from 12.34 to 4.59 ps (run
+  lane_eco1-arcs-2), and the ECO's setup slack at SS rose from +3.1 to
+  +4.6 ps. Two further forms were tried and not kept: every other start
+  wire held FIXED as well (hold-6: the same 4.59 ps, setup +2.6 ps), and
+  the tracks over and under the held wires blocked too (hold-7: 5.40 ps,
+  setup -9.4 ps). The rest is open (section 7).
+
 7. Open and not run
 ===================
 
 The items that stay open on release 1.1 are the following.
 
-* The ECO moves the lane's output arcs, against the ECO's rule that no
-  timing of ``stop_fail`` or ``up_*`` changes. ``make eco-arcs``
-  (commit eeb7dbf) reads every timing group of the lane's pins in the ECO
-  and release views, reads the ECO table at the release table's points,
-  and holds ``stop_fail``, ``up_*`` and the PHY pins to 1 ps. On a rebuild
-  of the ECO lane (layout scripts of 3b2a2a6, 483 cells added, 0 moved,
-  flow slack +3.1 ps setup at SS; run lane_eco1-arcs-1 of
-  ``runs/runs.csv``) it fails::
+* The ECO still moves the lane's output arcs, against the ECO's rule that
+  no timing of ``stop_fail`` or ``up_*`` changes, though by less since
+  commit e24b63a (section 6). ``make eco-arcs`` reads every timing group
+  of the lane's pins in the ECO and release views, reads the ECO table at
+  the release table's points, and holds ``stop_fail``, ``up_*`` and the
+  PHY pins to 1 ps. On the ECO lane of e24b63a (502 cells added, 0 moved,
+  0 held wires changed; run lane_eco1-arcs-2) it fails::
 
-    slow:    FAIL  712 deciding pins, largest change 12.34 ps, 59 failures
-    typical: FAIL  712 deciding pins, largest change 8.36 ps, 36 failures
-    fast:    FAIL  712 deciding pins, largest change 8.91 ps, 29 failures
+    slow:    FAIL  712 deciding pins, largest change 4.59 ps, 26 failures
+    typical: FAIL  712 deciding pins, largest change 3.06 ps, 12 failures
+    fast:    FAIL  712 deciding pins, largest change 1.91 ps, 8 failures
 
-  At the slow view 56 ``up_data`` pins move by more than 1 ps (the most
-  ``up_data[8]``, 12.34 ps, and ``up_data[7]``, 11.51 ps, clock-to-output
-  fall), ``stop_fail`` by 5.20 ps, and ``up_kind`` and ``up_valid`` by
-  over 1 ps; every PHY pin stays within 0.52 ps. Among the pins that don't
-  decide, ``phy_dly`` moves by up to 3.8 ps and ``tx_room`` by 1.6 ps
-  (the ``tx_room`` fix). ``make eco-arcs-case`` sees the check fail a view
-  with one ``stop_fail`` value moved by 2 ps. An earlier uncommitted
-  comparison had given 34.5 ps on ``up_data[7]`` and 7.3 ps on
-  ``stop_fail``; its method was not kept, and these figures replace it.
-  The top still meets timing with the ECO lane (+0.07 ps setup at func SS,
-  section 3), but the margin is gone. Two causes were found in the
-  netlists and DEFs of the two levels: the ECO joins new flops to
-  ``clk_core`` leaves that also clock output registers (4 of its 19
-  leaves, among them ``up_data[0]`` to ``up_data[19]``'s), and the router
-  moved released wires on 16 output paths beside its changes
-  (``stop_fail``, ten ``up_data`` bits, ``tx_data[148]`` and four
-  ``scan_out``). Three scratch builds tried fixes, none kept:
-
-  - Leaving the 40 leaves of output registers out of the clock joins cut
-    the ``phy_dly`` change from 36.0 to 3.2 ps (by the earlier comparison)
-    and raised the flow's setup slack at SS from +3.1 to +8.9 ps, but left
-    ``up_data`` at 29.4 ps and ``stop_fail`` at 8.7 ps: the moved wires
-    are the main cause.
-  - Marking the 942 nets of the output paths special around each detailed
-    route, keeping their regular wires: the router left 21 violations and
-    shorted two of them (``up_data[7]`` and ``up_data[8]``'s buffer nets),
-    so it does not take a special net's regular wire as a fixed shape.
-  - Both the leaves and 975 output-arc nets (935 from the 411 output ports
-    back to 409 registers, and 40 on those registers' clock paths) held as
-    special wires built from each wire's own shapes, with the regular wire
-    kept (run lane_eco1-hold-1): the router reached 0 violations in its
-    passes, but its end check listed 9,203, of which 9,182 name one net
-    alone (cut shorts, most likely a held net's special vias on its own
-    regular wire's), and extraction stopped on two new nets that touched
-    another net's metal.
-
-  The next form to try is the third with the regular wire taken off the
-  net while it is held and put back after the route, or the route in a
-  session read from the DEF with the held nets as special nets there; each
-  to be judged by ``make eco-arcs``, the route's final check and a whole
-  run. Until then ``make eco-arcs`` fails in ``make eco-checks`` and so in
-  ``make signoff``, as a listed miss.
-
+  At the slow view 46 ``up_data`` pins move by more than 1 ps (the most
+  ``up_data[27]``, 4.59 ps, and ``up_data[18]``, 3.91 ps), ``stop_fail``
+  by 2.41 ps, ``up_kind`` by 1.23 ps and ``up_valid`` by 1.21 ps; every
+  PHY pin stays within 0.27 ps (before: 12.34, 5.20 and 0.52 ps). Of the
+  path delay to a port, the register's clock now takes 0.3 to 0.7 ps and
+  the data path the rest. The held data nets keep their shapes and their
+  resistance, but their extracted capacitance grows: ``up_data[61]``'s
+  output net (``net4385``, 936.5 ohm in both) goes from 5.796 to
+  6.156 fF, its ground and coupling parts each by 6 to 7%, with no new
+  coupling partner, and 31 new M3 and 22 new M4 shapes lie within 0.2 um
+  of its M2 run. The extraction takes the new wires that cross over and
+  run above a held wire into its capacitance; blocking the tracks over
+  and under the held wires made it worse (section 6). ``make eco-arcs``
+  therefore still fails in ``make eco-checks`` and so in ``make signoff``,
+  as a listed miss. Not tried: moving the new cells away from the output
+  paths' wires, which the join at the response registers, beside the
+  output registers, makes hard.
 * tool: ``top_eco1:frozen`` and the goals ``cells_added``, ``cells_moved``
   and ``nets_rerouted``. Frozen stops with "frozen.start is the final
   layout itself" on a start of equal content, and the top's layout is the
-  release's by design. Tried again with sign-off 1.6d on 2026-12-22: the
-  same stop. ``make eco-top-unchanged`` stands in, and its case fails a DEF
+  release's by design. Tried again with sign-off 1.6d on 2026-12-22, also
+  in the release 1.1 run of e24b63a: the same stop. ``make eco-top-unchanged`` stands in, and its case fails a DEF
   with one component moved.
 * Sign-off's mutant check read the top's RTL differently on two runs with
   the same sources (netlists of 10,818,556 and 10,819,134 bytes, wires

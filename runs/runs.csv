@@ -41,3 +41,15 @@ signoff-lane_eco1-2,2026-12-22,3b2a2a6,lane,signoff,40894,7399.8,63.6,16.8,0.0,7
 signoff-top_eco1-2,2026-12-22,3b2a2a6,top,signoff,52269,7585.9,46.6,0.1,0.0,3.1,0,0,"release 1.1 run: top with the ECO lane SIGNOFF OPEN, 28 passed, routing passes; open frozen and goals (tool); setup +0.07 ps at func SS on lane 5 up_data[8], whose lane arc the ECO moved"
 lane_eco1-arcs-1,2026-12-22,eeb7dbf,lane,eco1,,,,3.1,,10.8,,,"make eco-arcs on a rebuild of the ECO lane (layout scripts of 3b2a2a6, 483 cells added, 0 moved) against the release lane: FAIL; slow view up_data up to 12.34 ps (56 pins), stop_fail 5.20, up_kind and up_valid over 1 ps; typical 8.36; fast 8.91; every PHY pin within 0.52 ps; eco-arcs-case fails a 2 ps move as it must"
 lane_eco1-hold-1,2026-12-22,dccaec7,lane,eco1,,,,,,,,9203,"scratch, not committed: output-register leaves left out of the clock joins and 975 output-arc nets (935 data, 40 clock path) held as special wires of their own shapes with the regular wire kept; the router reached 0 violations in its passes but its end check listed 9203 (9182 naming one net alone, cut shorts, most likely a held net's special vias on its own regular wire's) and extraction stopped on two nets touching another net's metal"
+lane_eco1-hold-2,2026-12-22,006c6ac,lane,eco1,,,,-2.4,-2.4,10.5,,0,"scratch, not committed: output-register leaves left out of the clock joins and 1034 output-arc nets (939 data, 95 clock) rewritten as FIXED wires for each route; two held nets in markers beside a new flop given back to the router (net2415, net2416); final check 0 markers; eco-arcs slow 12.26 ps: every output register's clock 5.7 ps later from new wires beside the clk_core trunk (clknet_2_2__f 11.5 to 15.2 fF with the same shapes)"
+lane_eco1-hold-3,2026-12-22,006c6ac,lane,eco1,,,,-1.2,-1.2,8.5,,0,"scratch, not committed: hold-2 with the free tracks beside the held clock wires blocked (4134 blocks); clock part 1.3 ps; eco-arcs slow 7.88 ps, the largest on up_data[7] and up_data[8] through the two freed nets"
+lane_eco1-hold-4,2026-12-22,006c6ac,lane,eco1,,,,,,,,270,"scratch, not committed: hold-3 with one free track blocked beside every held data wire (15442 blocks) and new cells moved off held wires in markers; 270 router markers at blocks, extraction stopped on two nets touching another net's metal"
+lane_eco1-hold-5,2026-12-22,006c6ac,lane,eco1,,,,4.6,0.0,11.0,,0,"scratch of e24b63a: data-wire blocks only on runs of 3 um or more, blocks within 1 um of a change's marker opened again (128 of 8927), 5 new cells moved off held wires, no held net freed; 0 held wires changed; eco-arcs slow 4.59 ps"
+lane_eco1-hold-6,2026-12-22,006c6ac,lane,eco1,,,,2.6,0.0,11.0,,0,"scratch, not committed: hold-5 with every other start wire FIXED as well, but 1609 over new cells or in markers; eco-arcs slow 4.59 ps, unchanged: the rest is not from moved start wires"
+lane_eco1-hold-7,2026-12-22,006c6ac,lane,eco1,,,,-9.4,-9.4,10.5,,0,"scratch, not committed: hold-6 with the tracks over and under held wires on the layers of the same direction blocked too (12814 blocks, 886 opened again); eco-arcs slow 5.40 ps and setup -9.4 ps at SS"
+lane_eco1-arcs-2,2026-12-22,e24b63a,lane,eco1,,,,4.6,0.0,11.0,,0,"make eco-arcs on the ECO lane of e24b63a (502 cells added, 0 moved, 0 held wires changed): FAIL; slow 4.59 ps (46 up_data pins over 1 ps, stop_fail 2.41, up_valid 1.21, up_kind 1.23), typical 3.06, fast 1.91; PHY pins within 0.27 ps"
+lane_eco1-eco1-3,2026-12-22,e24b63a,lane,eco1,40913,7401.9,63.6,4.6,0.0,11.0,0,0,"ECO 1 stage with the output-arc nets held FIXED (1034; 0 touched, 0 freed, 0 changed), their clock leaves left out of the joins, 8927 free tracks beside them blocked (128 opened again) and 5 new cells moved off held wires: 502 cells added, 0 moved, 0 removed, 0 resized; flow slack +4.6 ps setup at SS; final check 0 markers"
+signoff-lane-10,2026-12-22,e24b63a,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0,0,"release 1.1 run of e24b63a: the release 1.0 lane rebuilt, SIGNOFF PASS, 27 passed"
+signoff-top-8,2026-12-22,e24b63a,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run of e24b63a: the release 1.0 top rebuilt, SIGNOFF PASS, 29 passed"
+signoff-lane_eco1-3,2026-12-22,e24b63a,lane,signoff,40913,7401.9,63.6,17.7,0.0,7.3,0,0,"release 1.1 run of e24b63a: ECO lane SIGNOFF PASS, 28 passed; frozen 7 of 7 (502 added, 0 moved, 0 removed, 0 resized, 1471 nets rerouted); goals 5 of 5; gatesim 24 of 24; mutants 96.7 / 100%"
+signoff-top_eco1-3,2026-12-22,e24b63a,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run of e24b63a: top with the ECO lane SIGNOFF OPEN, 28 passed; open frozen and goals (tool: frozen stops on a start of equal content, tried again with 1.6d); setup +1.78 ps at func SS on the release's own reset path (was +0.07 on lane 5 up_data[8]); flat timing clk_core +4.6 ps SS; own checks all pass but eco-arcs (slow 4.59 ps), so make signoff fails"

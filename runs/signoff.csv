@@ -25,20 +25,20 @@ lane_eco1,bench_stop_fail_latency_max_x100,546
 lane_eco1,bench_stop_fail_latency_min_x100,475
 lane_eco1,bench_tx_words,1500
 lane_eco1,bench_tx_words_per_kcycle,755
-lane_eco1,cell_area_um2,7399.82
+lane_eco1,cell_area_um2,7401.89
 lane_eco1,core_area_um2,11703.7
 lane_eco1,die_area_um2,12180.7
 lane_eco1,excepted_endpoints,2682
 lane_eco1,exceptions,13
-lane_eco1,hold_slack_ns,0.007011
+lane_eco1,hold_slack_ns,0.007301
 lane_eco1,max_delays_ns,0.5
 lane_eco1,multicycles,-1
 lane_eco1,period_ns,0.7407
-lane_eco1,power_mw,23.4558
-lane_eco1,setup_slack_ns,0.016848
+lane_eco1,power_mw,23.4613
+lane_eco1,setup_slack_ns,0.017651
 lane_eco1,synth_cells,33232
 lane_eco1,timed_endpoints,46495
-lane_eco1,wire_length_um,296839
+lane_eco1,wire_length_um,296995
 top,bench_cycles,1515
 top,bench_errors,0
 top,bench_rx_words_per_kcycle,1000
@@ -70,12 +70,12 @@ top_eco1,core_area_um2,253513
 top_eco1,die_area_um2,256680
 top_eco1,excepted_endpoints,5284
 top_eco1,exceptions,14
-top_eco1,hold_slack_ns,0.003111
+top_eco1,hold_slack_ns,0.003093
 top_eco1,max_delays_ns,1.5
 top_eco1,multicycles,-1
 top_eco1,period_ns,0.7407
-top_eco1,power_mw,328.407
-top_eco1,setup_slack_ns,7.4e-05
-top_eco1,synth_cells,27503
+top_eco1,power_mw,328.451
+top_eco1,setup_slack_ns,0.001778
+top_eco1,synth_cells,27504
 top_eco1,timed_endpoints,50462
 top_eco1,wire_length_um,984122

@@ -27,15 +27,18 @@ own checks passes (section Release 1.0 below, `runs/release-1.0.rst`).
 `EDC_FAIL_WORDS` (0x16) as a functional ECO on the routed release 1.0
 lane, with the fix of a release 1.0 defect of `tx_room`, and the top takes
 the ECO lane without a layout of its own (section Release 1.1,
-`runs/eco1.rst`). In its run (commit 3b2a2a6, one `make signoff` from a
+`runs/eco1.rst`). In its run (commit e24b63a, one `make signoff` from a
 clean clone) the ECO lane ends **SIGNOFF PASS**, the release
-configurations end SIGNOFF PASS again, and every own check passes; the top
-with the ECO lane ends SIGNOFF OPEN, open only on sign-off's frozen check,
-which stops on a start of equal content (a `tool:` row: the top's layout
-is the release's by design, and `make eco-top-unchanged` holds it
-byte-equal). The ECO also moves the lane's `up_*` and `stop_fail` output
-arcs, which it was to leave as they were (the top still meets timing, by
-+0.07 ps). Until both close, release 1.0 is the signed-off release.
+configurations end SIGNOFF PASS again, and every own check but one
+passes; the top with the ECO lane ends SIGNOFF OPEN, open only on
+sign-off's frozen check, which stops on a start of equal content (a
+`tool:` row: the top's layout is the release's by design, and `make
+eco-top-unchanged` holds it byte-equal). The own check that fails is
+`make eco-arcs`: the ECO still moves the lane's `up_*` and `stop_fail`
+output arcs, which it was to leave as they were, by up to 4.59 ps at SS
+(12.34 ps before the output paths' wires were held); the top meets
+timing with the ECO lane at its release margin, +1.8 ps. Until both
+close, release 1.0 is the signed-off release.
 
 The table gives the targets against the measured results of release 1.0,
 whose layouts release 1.1 keeps but for the ECO; release 1.1's figures are
@@ -158,27 +161,28 @@ release layout and takes the ECO lane's LEF, Liberty and GDS.
 
 | Item | Release 1.1 |
 |---|---|
-| Commit | 3b2a2a6 (run) |
-| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (03:14 to 05:39, 2 h 25 min) |
+| Commit | e24b63a (run) |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (18:09 to 20:36, 2 h 27 min); the target fails on `eco-arcs` alone |
 | Lane (release layout rebuilt) | SIGNOFF PASS, 27 passed |
 | Top (release layout rebuilt) | SIGNOFF PASS, 29 passed |
 | ECO lane | SIGNOFF PASS (lane_eco1), 28 passed |
 | Top with the ECO lane | SIGNOFF OPEN (top_eco1), 28 passed; open: frozen and its three goals, `tool:` rows (below); routing passes |
-| Own checks | every own check passes on the release builds and on the ECO builds, and `eco-compare` and `eco-top-unchanged` pass |
-| Hand-off | `make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1`: 3 min 54 s, both folders checked, manifests naming SIGNOFF PASS (lane) and OPEN (top) |
+| Own checks | every own check passes on the release builds and on the ECO builds, and `eco-compare` and `eco-top-unchanged` pass; `eco-arcs` fails (4.59 ps at SS against 1 ps, below) |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1`: 18 s, both folders checked, manifests naming SIGNOFF PASS (lane) and OPEN (top), and the commit with one path dirty (`runs/signoff.csv`, written by `--record`) |
 
 The ECO's figures are given in the following table, each from the release
 1.1 run (`runs/eco1.rst`).
 
 | Figure | Goal | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Cells added / moved / removed in the lane | at most 600 / 0 / 50 | - | 483 / 0 / 0, none resized, 993 nets routed again | lane_eco1 (frozen) |
+| Cells added / moved / removed in the lane | at most 600 / 0 / 50 | - | 502 / 0 / 0, none resized, 1,471 nets routed again | lane_eco1 (frozen) |
 | Cells added / moved, nets rerouted in the top | 0 / 0 / 0 | - | 0 / 0 / 0: DEF, netlist and parasitics byte-equal to the release's | eco-top-unchanged (frozen can't compare, see below) |
-| Lane setup / hold, every mode and corner | 0 ps | +18.2 / +7.2 ps | +16.8 / +7.0 ps (func SS / shift FF) | signoff-lane-7, lane_eco1 |
-| Top setup / hold, every mode and corner | 0 ps | +1.8 / +3.1 ps | +0.07 / +3.1 ps (func SS): the worst setup path is now lane 5's `up_data[8]` to its fail log, whose lane arc the ECO made 10.5 ps later (below) | signoff-top-5, top_eco1 |
+| Lane setup / hold, every mode and corner | 0 ps | +18.2 / +7.2 ps | +17.7 / +7.3 ps (func SS / shift FF) | signoff-lane-7, lane_eco1 |
+| Top setup / hold, every mode and corner | 0 ps | +1.8 / +3.1 ps | +1.8 / +3.1 ps (func SS), the release's own worst paths; flat timing `clk_core` +4.6 ps at SS with the ECO lanes (+13.4 with the release lanes) | signoff-top-5, top_eco1 |
 | TX and RX figures at the lane's pins and per lane at the top's PHY pins | within 1 ps of release 1.0 | - | every figure within 0.1 ps, SS and FF | eco-compare |
 | Worst TX skew / RX spread at the top's PHY pins, SS | +-60 / 60 ps | -28.9 to -10.2 / 24.4 ps (lane 5) | -28.9 to -10.2 / 24.4 ps (lane 5) | phy-skew |
 | Lane static drop, VDD / VSS | 1% | 0.54 / 0.58% | 0.54 / 0.58%; drop sum with the top 1.752 / 1.866% | lane_eco1 |
+| Lane output arcs (`stop_fail`, `up_*`, PHY pins) in the ECO views against the release views | within 1 ps | - | up to 4.59 ps at SS (`up_data[27]`; `stop_fail` 2.41 ps), 3.06 typical, 1.91 fast; PHY pins within 0.27 ps: not met | eco-arcs (lane_eco1-arcs-2) |
 | Scan chains of the lane | - | 8 chains, 11,351 flops | 8 chains, 11,399 flops; chain 3 (8L+3) 1,610 | scan-sim |
 | Mutants caught, all / control | 85% / 70% | lane 96.7 / 100%, top 96.7 / 85% | lane 96.7 / 100%, top 96.7 / 85%, same survivors | lane_eco1, top_eco1 |
 | `late_clocks` at gate level, random starts | all pass | 7 of 140 fail (starts 4 to 160) | 200 of 200 pass (starts 1 to 200) | lane_eco1 built bench |
@@ -194,20 +198,20 @@ Open on release 1.1:
   parasitics byte-equal to the release's (its case moves one component).
   The ECO's own end, SIGNOFF PASS at both ECO configurations with frozen
   passing, is therefore not reached at `top_eco1`.
-- The ECO moves the lane's output arcs, which the ECO's rules hold fixed.
-  `make eco-arcs` (commit eeb7dbf, run lane_eco1-arcs-1 in
-  `runs/runs.csv`) compares every timing table of the lane's pins in the
-  ECO and release views and fails: at the slow view 56 `up_data` pins
-  move by more than 1 ps (up to 12.34 ps, `up_data[8]`) and `stop_fail` by
-  5.20 ps; typical 8.36 ps, fast 8.91 ps at most; every PHY pin stays
-  within 0.52 ps. The top's setup margin at func SS fell from +1.8 to
-  +0.07 ps (still met) and flat timing's `clk_core` margin from +13.4 to
-  +3.1 ps. The ECO joins new flops to clock leaves that also clock output
-  registers, and the router moved released wires on 16 output paths.
-  Three scratch builds tried fixes, none kept (`runs/eco1.rst`, section 7).
-  `make eco-arcs` runs in `make eco-checks`, so `make signoff` now fails on
-  it as a listed miss; the release 1.1 run of 3b2a2a6 above predates the
-  check.
+- The ECO still moves the lane's output arcs, which the ECO's rules hold
+  fixed, though by less. Commit e24b63a holds the 1,034 nets of the
+  output paths and their clock paths as FIXED wires while the change
+  routes, leaves their clock leaves out of the joins and blocks the free
+  tracks beside them (`doc/flow.rst`, section 11). `make eco-arcs` on its
+  ECO lane (run lane_eco1-arcs-2 in `runs/runs.csv`) still fails: at the
+  slow view 46 `up_data` pins move by more than 1 ps (up to 4.59 ps,
+  `up_data[27]`; before 12.34 ps), `stop_fail` by 2.41 ps (before 5.20),
+  `up_kind` and `up_valid` by 1.2 ps; typical 3.06 ps, fast 1.91 ps at
+  most; every PHY pin within 0.27 ps. No held wire changed; what is left
+  is the extraction taking new wires that cross over a held wire into its
+  capacitance (`runs/eco1.rst`, sections 6 and 7, with the six scratch
+  builds tried). `make eco-arcs` runs in `make eco-checks`, so `make
+  signoff` fails on it as a listed miss.
 - The `tx_room` fix goes beyond the register that the ECO was to add; it
   is in `eco/tx_room.patch` alone and joins at one register's input, and
   it can be left out by taking that patch and its join line out.
@@ -230,15 +234,15 @@ verdict. `HANDOFF_RELEASE=1.0` writes release 1.0's under
   in `runs/function.rst`, section 4, and the same in release 1.1
   (`runs/eco1-function.rst`).
 - Release 1.1: the `tool:` rows of the top's frozen check, and the lane's
-  `up_*` and `stop_fail` output arcs that the ECO moved (section Release
-  1.1). Release 1.0's own gate-level runs passed only because sign-off's
+  `up_*` and `stop_fail` output arcs that the ECO still moves, by up to
+  4.59 ps at SS (section Release 1.1). Release 1.0's own gate-level runs passed only because sign-off's
   three random starts missed the `tx_room` defect, which release 1.1
   fixes.
 
 CI time, open before, is met: a clean-clone run of `.ci/run` at commit
-eeb7dbf with an empty HOME took 27 min 42 s and ended `23 passed, 0
+b7dda75 with an empty HOME took 18 min 21 s and ended `23 passed, 0
 failed` (the ECO's sources, layout stages and function checks included),
-against the aim of 30 minutes (edac030: 20 min 32 s, 16 passed; 55 minutes for commit 57582ba,
+against the aim of 30 minutes (eeb7dbf: 27 min 42 s; edac030: 20 min 32 s, 16 passed; 55 minutes for commit 57582ba,
 with the function checks in turn and the early sign-off runs in the flow's
 chain). The top bench's run time, also open before, is 23.9 s against 40 s
 (table above).
@@ -268,7 +272,7 @@ lane's views:
 
 `make signoff` also builds release 1.1 (`make eco`) and runs its two
 sign-off configurations and `make eco-checks` after those of release 1.0.
-It took 2 hours 13 minutes from an empty `build/` in the release 1.1 run (1
+It took 2 hours 27 minutes from an empty `build/` in the release 1.1 run (1
 hour 37 minutes for release 1.0 alone in its release run). After it,
 
     make handoff HANDOFF_RUN_LANE=lane_eco1 HANDOFF_RUN_TOP=top_eco1   # views of release 1.1

@@ -372,6 +372,7 @@ class LaneCompare:
         """The CLEAR register."""
         self.words = 0
         self.fail_words = 0
+        self.edc_fail_words = 0
         self.fail_map = 0
         self.first_word = 0
         self.first_info = (False, 0, 0)
@@ -462,6 +463,7 @@ class LaneCompare:
         self.status["FAIL"] = 1
         if fails >> (UIS * PIN_EDC0):
             self.status["EDC_FAIL"] = 1
+            self.edc_fail_words += 1
         self.fail_map |= fails
         if not self.first_info[0]:
             self.first_word = entry.word
@@ -485,6 +487,8 @@ class LaneCompare:
             return word_register(self.first_word, address - 0x10)
         if address == 0x15:
             return first_info_register(*self.first_info)
+        if address == 0x16:
+            return self.edc_fail_words
         if 0x20 <= address < 0x20 + (len(self.counters) + 3) // 4:
             return count_register(self.counters, address - 0x20)
         return 0

@@ -77,6 +77,7 @@ package pce_pkg;
   localparam logic [7:0] LREG_FAIL_MAP   = 8'h08;
   localparam logic [7:0] LREG_FIRST_WORD = 8'h10;
   localparam logic [7:0] LREG_FIRST_INFO = 8'h15;
+  localparam logic [7:0] LREG_EDC_FAIL_WORDS = 8'h16;
   localparam logic [7:0] LREG_COUNT      = 8'h20;
 
 endpackage

@@ -11,23 +11,29 @@ module pce_fail_count
   input  logic                 clear,
   input  logic                 result_data,
   input  logic                 result_fail_any,
+  input  logic                 result_edc_fail,
   input  logic [WORD_BITS-1:0] result_fail,
   output logic [47:0]          words,
   output logic [47:0]          fail_words,
+  output logic [47:0]          edc_fail_words,
   output logic [15:0]          counter [PINS*BINS_PER_PIN]
 );
 
   // ---------------------------------------------------------------- entry counters
   always_ff @(posedge clk) begin
     if (reset || clear) begin
-      words      <= '0;
-      fail_words <= '0;
+      words          <= '0;
+      fail_words     <= '0;
+      edc_fail_words <= '0;
     end else begin
       if (result_data) begin
         words <= words + 48'd1;
       end
       if (result_fail_any) begin
         fail_words <= fail_words + 48'd1;
+      end
+      if (result_edc_fail) begin
+        edc_fail_words <= edc_fail_words + 48'd1;
       end
     end
   end

@@ -25,6 +25,7 @@ module pce_fail_report
   input  logic [63:0]           status_value,
   input  logic [47:0]           words,
   input  logic [47:0]           fail_words,
+  input  logic [47:0]           edc_fail_words,
   input  logic [WORD_BITS-1:0]  fail_map,
   input  logic [WORD_BITS-1:0]  first_word,
   input  logic [63:0]           first_info,
@@ -53,6 +54,7 @@ module pce_fail_report
       LREG_STATUS:     read_value = status_value;
       LREG_WORDS:      read_value = {16'd0, words};
       LREG_FAIL_WORDS: read_value = {16'd0, fail_words};
+      LREG_EDC_FAIL_WORDS: read_value = {16'd0, edc_fail_words};
       LREG_FIRST_INFO: read_value = first_info;
       default: begin
         for (int index = 0; index < 5; index++) begin

@@ -300,6 +300,7 @@ module pce_lane
   // ================================================================ fail capture
   logic [47:0]          words;
   logic [47:0]          fail_words;
+  logic [47:0]          edc_fail_words;
   logic [15:0]          counter [PINS*BINS_PER_PIN];
   logic [WORD_BITS-1:0] fail_map;
   logic [WORD_BITS-1:0] first_word;
@@ -312,9 +313,11 @@ module pce_lane
     .clear           (clear),
     .result_data     (result_data),
     .result_fail_any (result_fail_any),
+    .result_edc_fail (result_edc_fail),
     .result_fail     (result_fail),
     .words           (words),
     .fail_words      (fail_words),
+    .edc_fail_words  (edc_fail_words),
     .counter         (counter)
   );
 
@@ -380,6 +383,7 @@ module pce_lane
   pce_tx_fifo u_tx_fifo (
     .core_clk    (core_clk),
     .core_reset  (core_reset),
+    .tx_reset    (core_tx_reset),
     .scan_en     (scan_en),
     .push        (tx_push),
     .push_flush  (tx_push_flush),
@@ -437,6 +441,7 @@ module pce_lane
     .status_value    ({45'd0, tx_empty & ~tx_push, queue_empty, armed, 8'd0, status}),
     .words           (words),
     .fail_words      (fail_words),
+    .edc_fail_words  (edc_fail_words),
     .fail_map        (fail_map),
     .first_word      (first_word),
     .first_info      (first_info),

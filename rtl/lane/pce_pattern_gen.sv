@@ -19,16 +19,21 @@ module pce_pattern_gen
   output logic [VEC_BITS-1:0] word_after
 );
 
+  // Each pin has a PRBS15 and a PRBS31 register. Both are seeded and stepped
+  // whatever the pattern, so that a change of CTRL.PATTERN after seeding
+  // finds either sequence at the word count since the seed.
   logic [3:0]          count;
-  logic [30:0]         prbs      [DQ_PINS];
-  logic [30:0]         prbs_load [DQ_PINS];
-  logic [30:0]         prbs_step [DQ_PINS];
-  logic [VEC_BITS-1:0] prbs_now;
-  logic [VEC_BITS-1:0] prbs_after;
-  logic                is_prbs15;
+  logic [14:0]         prbs15      [DQ_PINS];
+  logic [30:0]         prbs31      [DQ_PINS];
+  logic [14:0]         prbs15_load [DQ_PINS];
+  logic [30:0]         prbs31_load [DQ_PINS];
+  logic [14:0]         prbs15_step [DQ_PINS];
+  logic [30:0]         prbs31_step [DQ_PINS];
+  logic [VEC_BITS-1:0] prbs15_now;
+  logic [VEC_BITS-1:0] prbs15_after;
+  logic [VEC_BITS-1:0] prbs31_now;
+  logic [VEC_BITS-1:0] prbs31_after;
   logic [5:0]          select;
-
-  assign is_prbs15 = (pattern == PAT_PRBS15);
 
   // ---------------------------------------------------------------- functions
   // The two polynomials are worked out apart and chosen at the end, so that
@@ -58,7 +63,8 @@ module pce_pattern_gen
   function automatic logic [VEC_BITS-1:0] pattern_word(
     input logic [5:0]          pattern_select,
     input logic [3:0]          word_count,
-    input logic [VEC_BITS-1:0] prbs_bits,
+    input logic [VEC_BITS-1:0] prbs15_bits,
+    input logic [VEC_BITS-1:0] prbs31_bits,
     input logic [VEC_BITS-1:0] vector_word
   );
     logic [VEC_BITS-1:0] result;
@@ -67,7 +73,8 @@ module pce_pattern_gen
         result[UIS*pin + ui] = (pattern_select[PAT_WALK1]   & (word_count == 4'(pin)))
                              | (pattern_select[PAT_CHECKER] & (word_count[0] ^ pin[0] ^ ui[0]))
                              | (pattern_select[PAT_ALT]     & word_count[0])
-                             | ((pattern_select[PAT_PRBS15] | pattern_select[PAT_PRBS31]) & prbs_bits[UIS*pin + ui])
+                             | (pattern_select[PAT_PRBS15]  & prbs15_bits[UIS*pin + ui])
+                             | (pattern_select[PAT_PRBS31]  & prbs31_bits[UIS*pin + ui])
                              | (pattern_select[PAT_VECTOR]  & vector_word[UIS*pin + ui]);
       end
     end
@@ -87,10 +94,8 @@ module pce_pattern_gen
         long_seed  = {long_seed[29:0], long_seed[30]};
       end
 
-      if (is_prbs15)
-        prbs_load[pin] = {16'd0, (short_seed == '0) ? 15'h7FFF : short_seed};
-      else
-        prbs_load[pin] = (long_seed == '0) ? 31'h7FFF_FFFF : long_seed;
+      prbs15_load[pin] = (short_seed == '0) ? 15'h7FFF : short_seed;
+      prbs31_load[pin] = (long_seed == '0) ? 31'h7FFF_FFFF : long_seed;
     end
   end
 
@@ -103,21 +108,17 @@ module pce_pattern_gen
       logic [46:0] bits15;
       logic [46:0] bits31;
 
-      bits15 = prbs15_out(prbs[pin][14:0]);
-      bits31 = prbs31_out(prbs[pin]);
-      prbs_step[pin] = '0;
-      if (is_prbs15) begin
-        prbs_now[UIS*pin +: UIS]   = bits15[15:0];
-        prbs_after[UIS*pin +: UIS] = bits15[31:16];
-        for (int index = 0; index < 15; index++) begin
-          prbs_step[pin][index] = bits15[30 - index];
-        end
-      end else begin
-        prbs_now[UIS*pin +: UIS]   = bits31[15:0];
-        prbs_after[UIS*pin +: UIS] = bits31[31:16];
-        for (int index = 0; index < 31; index++) begin
-          prbs_step[pin][index] = bits31[46 - index];
-        end
+      bits15 = prbs15_out(prbs15[pin]);
+      bits31 = prbs31_out(prbs31[pin]);
+      prbs15_now[UIS*pin +: UIS]   = bits15[15:0];
+      prbs15_after[UIS*pin +: UIS] = bits15[31:16];
+      prbs31_now[UIS*pin +: UIS]   = bits31[15:0];
+      prbs31_after[UIS*pin +: UIS] = bits31[31:16];
+      for (int index = 0; index < 15; index++) begin
+        prbs15_step[pin][index] = bits15[30 - index];
+      end
+      for (int index = 0; index < 31; index++) begin
+        prbs31_step[pin][index] = bits31[46 - index];
       end
     end
   end
@@ -127,20 +128,23 @@ module pce_pattern_gen
     if (reset) begin
       count <= '0;
       for (int pin = 0; pin < DQ_PINS; pin++) begin
-        prbs[pin] <= '0;
+        prbs15[pin] <= '0;
+        prbs31[pin] <= '0;
       end
     end else if (load) begin
-      count <= '0;
-      prbs  <= prbs_load;
+      count  <= '0;
+      prbs15 <= prbs15_load;
+      prbs31 <= prbs31_load;
     end else if (advance) begin
-      count <= count + 4'd1;
-      prbs  <= prbs_step;
+      count  <= count + 4'd1;
+      prbs15 <= prbs15_step;
+      prbs31 <= prbs31_step;
     end
   end
 
   // ---------------------------------------------------------------- output words
   // Each generator decodes the pattern code into select flops of its own,
-  // because they drive some 500 loads. CTRL changes only between tests.
+  // because they drive some 500 loads. They follow CTRL.PATTERN one cycle late.
   always_ff @(posedge clk) begin
     if (reset) begin
       select <= '0;
@@ -151,12 +155,12 @@ module pce_pattern_gen
     end
   end
 
-  assign word = pattern_word(select, count, prbs_now, vector);
+  assign word = pattern_word(select, count, prbs15_now, prbs31_now, vector);
 
   // The expected side also needs the word after this one, so that the
   // choice between the two is the last step before its register.
   if (LOOKAHEAD) begin : g_after
-    assign word_after = pattern_word(select, count + 4'd1, prbs_after, vector_after);
+    assign word_after = pattern_word(select, count + 4'd1, prbs15_after, prbs31_after, vector_after);
   end else begin : g_no_after
     assign word_after = '0;
   end

@@ -8,6 +8,7 @@ module pce_tx_fifo
   // write side, clk_core
   input  logic                 core_clk,
   input  logic                 core_reset,
+  input  logic                 tx_reset,
   input  logic                 scan_en,
   input  logic                 push,
   input  logic                 push_flush,
@@ -85,9 +86,17 @@ module pce_tx_fifo
                           ^read_gray_sync[3:1],
                           ^read_gray_sync[3:0]};
 
+  // The core's own view of the TX reset closes the FIFO from its first
+  // cycle: reader_hold comes through clk_wd and two more synchronizer flops,
+  // and clk_wd may not run at all. A write word pushed while it is closed,
+  // or full, is dropped and counted in push_drop; a start token's flush is
+  // not, since the reset's own flush follows it.
+  logic fifo_open;
+  assign fifo_open = ~hold & ~reader_hold & ~tx_reset;
+
   assign used      = write_ptr - read_ptr_sync;
-  assign accept    = push & ~hold & ~reader_hold & (used < 4'(ENTRIES));
-  assign push_drop = push & ~accept;
+  assign accept    = push & fifo_open & (used < 4'(ENTRIES));
+  assign push_drop = push & ~push_flush & ~accept;
   assign empty     = (used == '0);
 
   // The pointer is cleared through the hold, once the reader follows it.
@@ -105,7 +114,7 @@ module pce_tx_fifo
     if (core_reset) begin
       room <= 1'b0;
     end else begin
-      room <= ~hold & ~reader_hold & (used <= 4'(ENTRIES/2));
+      room <= fifo_open & (used <= 4'(ENTRIES/2));
     end
   end
 

@@ -388,10 +388,12 @@ module pce_ca_gen
   assign pass_end      = phase_done & (phase_read_q | (op_q != 2'd2));
   assign continue_loop = test_loop & ~stop_req_q & ~sweep_mode_q;
 
+  // A loop's drain counts SWEEP_DRAIN cycles from the last token sent: the
+  // count is held at its start while tokens of the pass are in flight.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_q <= '0;
-    end else if (pass_end) begin
+    end else if (pass_end | ((state_q == S_WAIT) & tokens_busy)) begin
       drain_q <= sweep_drain;
     end else if (drain_q != 16'd0) begin
       drain_q <= drain_q - 16'd1;

@@ -136,8 +136,9 @@ check-floorplan-case:
 	else echo "the floorplan check failed the faulty layout, as it must"; fi
 
 # ---------------------------------------------------------------- hand-off
-# The finish stage writes final.odb, final.def, final.v and final.spef. An
-# ECO build (ECO_STAGE set) makes them in its own stage, flow/common/eco1.mk.
+# The finish stage writes final.odb, final.def, final.v and final.spef. The
+# release 1.1 ECO build (ECO_STAGE set, flow/common/eco1.mk) made them in its
+# own stage.
 ECO_STAGE ?=
 ifeq ($(ECO_STAGE),)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/finish.odb ;
@@ -205,7 +206,6 @@ $(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
 endif
 
 include flow/common/handoff.mk
-include flow/common/eco1.mk
 
 # ---------------------------------------------------------------- pictures
 # The level's picture script draws each of IMAGES into
@@ -372,9 +372,9 @@ check-flow-case:
 	else grep FAIL $(BUILD)/logs/check_flow_case.log; echo "the flow gate failed the faulty layout, as it must"; fi
 
 # ---------------------------------------------------------------- sign-off of every level
-# Both levels from their sources to GDS and the ECO on them, then sign-off of
-# the release and ECO configurations and the project's own checks of both.
-# Every step runs, and the target fails if any of them fails.
+# Both levels from their sources to GDS, then sign-off of both and the
+# project's own checks. Every step runs, and the target fails if any of them
+# fails.
 # Sign-off's own jobs don't change the layouts, which stay at NUM_THREADS.
 # It runs with address randomization off, as in CI (see the README).
 SIGNOFF_JOBS ?= $(NUM_THREADS)
@@ -384,12 +384,9 @@ SIGNOFF_RUN   = setarch $$(uname -m) -R signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF
 signoff:
 	$(MAKE) flow LEVEL=lane
 	$(MAKE) flow LEVEL=top
-	$(MAKE) eco
 	@status=0; \
 	$(SIGNOFF_RUN) signoff/lane.toml || status=1; \
 	$(SIGNOFF_RUN) signoff/top.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/lane_eco1.toml || status=1; \
-	$(SIGNOFF_RUN) signoff/top_eco1.toml || status=1; \
 	for level in lane top; do \
 	  $(MAKE) check-flow LEVEL=$$level CHECK_STAGE=finish || status=1; \
 	  $(MAKE) scan-sim LEVEL=$$level || status=1; \
@@ -402,7 +399,6 @@ signoff:
 	$(MAKE) phy-skew LEVEL=top || status=1; \
 	$(MAKE) vt-mix LEVEL=top || status=1; \
 	$(MAKE) ir-drop LEVEL=top || status=1; \
-	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------- integration

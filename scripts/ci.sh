@@ -56,7 +56,6 @@ collect() {
 # ---------------------------------------------------------------- specification side
 step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
-step eco_sources   make eco-src
 
 # The function checks build their own simulators and run beside the flows,
 # the two levels side by side at four jobs each, with address randomization
@@ -69,7 +68,6 @@ norandom="setarch $(uname -m) -R"
 function_checks() {
     background_one lane_function $norandom signoff run signoff/lane.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lane-function &
     background_one top_function  $norandom signoff run signoff/top.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/top-function &
-    background_one eco_lane_function $norandom signoff run signoff/lane_eco1.toml --only lock,design,bench -j 2 --out build/signoff/lane_eco1-function &
     wait
 }
 function_checks &
@@ -92,23 +90,11 @@ step top_floorplan    make check-floorplan LEVEL=top CHECK_STAGE=place
 step top_result       make check-flow LEVEL=top CHECK_STAGE=finish
 step top_equivalence  make equivalence LEVEL=top
 
-# ---------------------------------------------------------------- ECO
-# The functional ECO on the routed lane, which routes around the top's
-# wires, then the top with the ECO lane, each with its flow gate
-step eco_lane         make eco-lane
-step eco_lane_result  make check-flow LEVEL=lane BUILD=build/lane_eco1 ECO_STAGE=eco1 CHECK_STAGE=eco1
-# The arc comparison must fail a view with one moved value. Its run on the
-# ECO build fails today (README, open items) and is left to make signoff.
-step eco_arcs_case    make eco-arcs-case
-step eco_top          make eco-top
-step eco_top_result   make check-flow LEVEL=top BUILD=build/top_eco1 ECO_STAGE=eco1 LANE_VIEWS=build/lane_eco1 CHECK_STAGE=eco1 CHECK_DB=build/top_eco1/final.odb
-
 wait
 collect lane_early
 collect top_early
 collect lane_function
 collect top_function
-collect eco_lane_function
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

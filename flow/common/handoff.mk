@@ -3,9 +3,8 @@
 # ============================================================================
 
 # A sign-off run is named by its folder under SIGNOFF_RUNS. HANDOFF_RELEASE
-# picks the builds: 1.1, the ECO lane and the top with it
-# (flow/common/eco1.mk), or 1.0, the release flow's own.
-HANDOFF_RELEASE  ?= 1.1
+# names the folder only: the builds are the flow's own.
+HANDOFF_RELEASE  ?= 1.2
 HANDOFF_DIR      ?= build/handoff/release-$(HANDOFF_RELEASE)
 SIGNOFF_RUNS     ?= build/signoff
 HANDOFF_RUN_LANE ?=
@@ -49,8 +48,8 @@ handoff:
 	  echo "name the sign-off run of each layout: make handoff HANDOFF_RUN_LANE=RUN HANDOFF_RUN_TOP=RUN,"; \
 	  echo "each with its $(SIGNOFF_RUNS)/RUN/report.json"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory handoff-level LEVEL=lane $(HANDOFF_BUILD_$(HANDOFF_RELEASE)_lane) || status=1; \
-	$(MAKE) --no-print-directory handoff-level LEVEL=top $(HANDOFF_BUILD_$(HANDOFF_RELEASE)_top) || status=1; \
+	$(MAKE) --no-print-directory handoff-level LEVEL=lane || status=1; \
+	$(MAKE) --no-print-directory handoff-level LEVEL=top || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	exit $$status
 

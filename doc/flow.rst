@@ -278,8 +278,8 @@ bumps on the M9 pins.
 
 ``make handoff HANDOFF_RUN_LANE=RUN HANDOFF_RUN_TOP=RUN`` collects both
 levels for chip integration in ``build/handoff/release-R/pce_lane/`` and
-``build/handoff/release-R/pce_top/``, where R is ``HANDOFF_RELEASE``: 1.1,
-the ECO builds of section 11, by default, or 1.0. Each variable names the sign-off run of that
+``build/handoff/release-R/pce_top/``, where R is ``HANDOFF_RELEASE`` (1.2 by
+default), from the flow's own builds. Each variable names the sign-off run of that
 level's layout, a folder under ``SIGNOFF_RUNS`` (``build/signoff`` by
 default) whose ``report.json`` gives the verdict. The target first brings
 the routed database and the views up to date through the flow's own rules.
@@ -409,144 +409,16 @@ layouts signoff-lane-6 and signoff-top-4 signed off and the release run
 rebuilt. The lane's picture came out the same as the one drawn before from
 run lane-009.
 
-11. Functional ECO
-==================
+11. Functional ECO scripts
+==========================
 
-Release 1.1 adds the ``EDC_FAIL_WORDS`` register to the lane as a functional
-ECO on the routed release 1.0 lane, as it would be made after hand-off. The
-release sources stay as they are, and ``make`` still builds the release
-layouts from them in ``build/lane`` and ``build/top``. The change lives in
-``eco/`` as patches to the RTL, the model and both benches, and ``eco/lane.joins``
-names where it joins the released logic. ``make eco`` builds the following
-after the release flow, all from committed files.
-
-1. ``make eco-src`` applies every patch to a fresh copy of ``rtl``, ``tb``,
-   ``model`` and ``tests/cases`` in ``build/eco1/src``. A patch that does not
-   apply cleanly fails, and files are synchronized by content, so that an
-   unchanged file keeps its date.
-2. The patched lane RTL is synthesized with the release settings into
-   ``build/lane_eco1/synth.v``.
-3. ``scripts/eco_cones.py`` finds the registers that the patched netlist
-   adds (the 48 counter flops) and the fan-in cones of their inputs and of
-   the join nets, down to registers and ports of the released netlist,
-   which match by name. The join list ORs the kept term
-   ``u_fail_report.edc_read_term`` into the D input of each response
-   register, so the read multiplexer's cone is not copied, and ANDs the
-   kept term ``u_tx_fifo.room_open`` (the core's view of the TX reset,
-   inverted) into the D input of the TX FIFO's ``room`` register, the fix
-   of ``eco/tx_room.patch``. Every gate of a cone is new and takes the
-   prefix ``eco1_``.
-4. ``flow/lane/eco1.tcl`` builds the cones into the routed release
-   database, as the following steps give.
-
-   * The fill is removed. New flops come in as their scan twins.
-   * A start gate that drives nothing after the change is swept.
-   * Each new cell starts at the mean place of the cells that it shares
-     nets with and is legalized into free sites, with two empty sites each
-     side, while every start cell is locked.
-   * An input on a wide start net (reset, clear, scan enable) moves to the
-     nearest buffered copy of the signal.
-   * Each new flop joins a ``clk_core`` leaf net near it, the latest of the
-     leaves within 10 um of the nearest, and a leaf takes at most three new
-     flops. The leaves of the output registers (below) are left out, since
-     a new load on a leaf delays every register on it; the log gives each
-     flop's leaf and its clock arrival at the start.
-   * The new flops form one run in serpentine order, put into the
-     ``clk_core`` chain link nearest them, and every chain is traced from
-     its scan output to write ``reports/scan_chains.rpt`` anew.
-   * Repair is held to the change: every start cell and every net that the
-     change did not touch is marked dont-touch, start cells stay locked, and
-     repair moves no cell. It runs once on estimated wires and once more on
-     the extracted wires where they leave a miss.
-   * Only nets whose pins changed lose their wires, and global and detailed
-     routing run incrementally. The fill is placed again.
-   * The lane's output arcs are held, since the ECO may change no timing
-     of ``stop_fail`` or ``up_*``. The stage traces every net from each
-     output port back through gates to the registers that launch it, and
-     those registers' clock paths back to the ports: 939 data and 95 clock
-     nets from 409 registers. A new cell's input takes no buffered copy
-     among them. For each detailed route of the change their wires are
-     written again with the wire type FIXED, which the router neither rips
-     up nor reroutes, and after the final check they are given back as
-     ROUTED; each is then compared with its start shapes, and the summary
-     counts those that differ and those that the change had to touch.
-   * A new wire beside a held wire adds coupling to it: with the held wires
-     alone, new wires along the ``clk_core`` trunk made every output
-     register's clock 5.7 ps later at SS. While the change routes, the
-     free tracks beside each held wire are therefore blocked too, two each
-     side of a clock wire and one each side of a data wire's runs of 3 um
-     or more. A track that a start shape takes, or that comes within two
-     pitches of one along it, stays open, so that no start wire meets a
-     block.
-   * Where the route's markers name a held net beside a net of the change,
-     the new cells within 1 um of the marker are moved out of it (a
-     placement blockage over the marker, every start cell locked) and the
-     change is routed again; after two such rounds a held net still in a
-     marker would be given back as ROUTED and named in the summary. Where a
-     marker names a net of the change beside a block, the blocked tracks
-     within 1 um of it open again.
-   * While the change is routed, the top's signal wires over the lane on M2
-     to M5 are lane obstructions: ``scripts/eco_top_wires.py`` reads them
-     from the routed release top, wires at their width, vias with their
-     shapes from the technology LEF and patches as the DEF gives them. A
-     rectangle on a lane pin of its own layer is left out, since it is the
-     top's landing on that pin.
-   * The gaps that the release abstract leaves within 2 um of the lane's
-     edges on M2 to M5 are lane obstructions too (``scripts/eco_lane_gaps.py``).
-     The abstract writer merges lane shapes that lie closer than its growth
-     distance, so a lane wire in such a gap, at legal spacing from the
-     top's wire in it, can still close the gap in the ECO lane's abstract.
-     Each gap is shrunk by its layer's spacing to a wide shape (0.018 um on
-     M2 and M3, 0.072 um on M4 and M5), so no released wire, which lies
-     inside an obstruction, comes nearer to one, and the bands reach 0.1 um
-     past the outline, so that a gap at the edge is blocked at its full
-     width. Every changed lane wire near the edges then keeps inside the
-     release abstract's obstructions.
-   * The obstructions and blocked tracks are removed after the route, and
-     the layout is checked again without them
-     (``reports/eco1_final_drc.rpt``, which the flow gate reads). The
-     router's markers during the route that name a held net beside a block
-     are not layout faults and are gone in that check.
-   * The stage fails if a start cell has moved or gone. It writes
-     ``eco1.odb``, the final database, DEF, netlist and parasitics as the
-     release finish stage does, and ``reports/eco1_summary.rpt``.
-5. The lane's views and GDS are written from the ECO database by the
-   release rules.
-6. The top is the routed release top, copied unchanged into
-   ``build/top_eco1`` with its router markers. The copy stops if the ECO
-   lane's abstract differs from the release lane's outside its
-   obstructions, which follow the lane's wires. The top is timed with the
-   ECO lane's views for the flow gate (``flow/top/eco1.tcl``), its GDS is
-   merged again with the ECO lane's GDS, and its views are written anew.
-   It is also synthesized again from the patched sources for sign-off's
-   equivalence.
-
-Any make call with ``ECO_STAGE`` set reads the patched sources, so that no
-target on an ECO build can synthesize the release RTL into it.
-
-``make eco-checks`` runs the project's own checks on the ECO builds: the
-flow gate (``CHECK_STAGE=eco1``), scan and reset simulations, equivalence,
-lane skew, flat timing, top report, PHY skew, Vt mix, drop sum, and
-``make eco-compare``. That last target holds every TX and RX figure of the
-lane skew report and of the PHY skew report, at SS and FF, to within 1 ps
-of the release build's, and the ECO top's PHY pin order to
-``doc/top_phy_pins.csv``. ``make eco-compare-case`` must see it fail on a
-copy of the lane's SS report with one TX skew moved by 2 ps.
-``make eco-arcs`` compares every timing table of the lane's pins in the
-ECO lane's slow, typical and fast views with the release view of the same
-corner, reading the ECO table at the release table's points, and holds
-``stop_fail``, ``up_*`` and the PHY pins to within 1 ps; ``make
-eco-arcs-case`` must see it fail on a copy of the slow view with one
-``stop_fail`` value moved by 2 ps. It fails on the ECO build today
-(``runs/eco1.rst``, section 7).
-``make signoff`` runs ``make eco``, sign-off of ``signoff/lane_eco1.toml``
-and ``signoff/top_eco1.toml`` after the release configurations, and
-``make eco-checks`` after the release's own checks.
-
-``make handoff`` collects release 1.1, the ECO lane and the top with it, in
-``build/handoff/release-1.1``. ``HANDOFF_RELEASE=1.0`` collects the release
-flow's builds in ``build/handoff/release-1.0``. ``make eco-image`` draws
-``lane_eco1_routed.png`` and ``lane_eco1_detail.png``, with the ECO's gates
-in one highlight colour and its flops in another, and the wires left out.
-The buffers that repair added carry the repair's own names and are not
-marked.
+The functional ECO of release 1.1, which built the ``EDC_FAIL_WORDS``
+register into the routed release 1.0 lane, is not part of the flow: the
+register is in the sources, and both levels are laid out from them. Its
+patches in ``eco/``, ``flow/common/eco1.mk``, ``flow/lane/eco1.tcl``,
+``flow/top/eco1.tcl``, ``flow/lane/image_eco1.tcl``, the ``scripts/eco_*.py``
+scripts with their faulty cases in ``tests/cases``, ``signoff/lane_eco1.toml``,
+``signoff/top_eco1.toml`` and ``designs/*_eco1.json`` stay in the tree and
+run at commit 8baf983, whose Makefile includes ``eco1.mk`` and whose
+section 11 of this document describes them. ``runs/eco1.rst`` records their
+runs.

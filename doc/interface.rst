@@ -63,7 +63,10 @@ all zeros loads all ones.
 
 In vector mode the expected word is the vector word of the read token at the
 head of the lane's token queue, and the write word is the vector word of the
-write token. The generators still count words in vector mode.
+write token. Both generators count every word since the seed, whatever the
+pattern in force and in vector mode too. A change of ``CTRL.PATTERN`` after
+seeding therefore gives ``d(p, u, w)`` of the new pattern at the same ``w``
+(section 3.8 gives when the change takes effect).
 
 2.2 DBI
 -------
@@ -210,16 +213,18 @@ follows when one of them is reset alone.
   disarmed. The RX and TX sides keep running and drop nothing that arrives
   after the FIFOs are ready again. ``up_valid`` and ``stop_fail`` are low and
   ``tx_room`` is low until the core side has left reset.
-* RX reset (``rx_rst_n`` low). Words in flight are dropped. The core side
-  sets ``STATUS.RX_RESET``, empties the token queue and disarms the compare
-  until the next start token with bit 0 set.
-* TX reset (``tx_rst_n`` low). The TX FIFO is emptied, ``STATUS.TX_RESET`` is
-  set and ``tx_room`` is low. Write tokens that arrive while ``tx_room`` is low
-  because of the reset are dropped and set ``STATUS.TX_DROP``. After the
-  reset the TX side raises ``tx_flush`` for one cycle before any word.
-  ``tx_room`` is low from the fourth core cycle of the TX reset whether or
-  not ``clk_wd`` runs; release 1.0 kept it low only once ``clk_wd`` had run
-  with the reset low (release 1.1).
+* RX reset (``rx_rst_n`` low). Words in flight are dropped. When the core
+  side sees the reset start, it sets ``STATUS.RX_RESET``, empties the token
+  queue and disarms the compare. A start token with bit 0 set arms it again,
+  also while ``rx_rst_n`` is still low.
+* TX reset (``tx_rst_n`` low). The TX FIFO is emptied and
+  ``STATUS.TX_RESET`` is set. The core side sees the reset from the third
+  ``clk_core`` edge that samples ``tx_rst_n`` low, whether or not ``clk_wd``
+  runs. From that edge until the TX side is out of reset the TX FIFO takes
+  no word, and ``tx_room`` is low from the fourth edge. A write token whose
+  word is refused in this way is dropped and sets ``STATUS.TX_DROP``. A start
+  token's flush refused in this way is lost without setting it, because after
+  the reset the TX side raises ``tx_flush`` for one cycle before any word.
 
 An asynchronous FIFO leaves reset only when both of its sides have, by request
 and acknowledge. The following table gives when each port accepts its first
@@ -275,8 +280,7 @@ A failing entry, while armed, produces the following.
 * The fail map ORs in the entry's fail bits.
 * The first fail registers are loaded if they are empty.
 * ``FAIL_WORDS`` and the bin counters advance.
-* ``EDC_FAIL_WORDS`` advances if any of the entry's EDC fail bits is set
-  (release 1.1).
+* ``EDC_FAIL_WORDS`` advances if any of the entry's EDC fail bits is set.
 
 A fail record is 64 bits. Bits [19:0] are the failing pins (bit ``p`` for pin
 ``p``), bits [43:20] the DRAM address and bits [63:44] the word stamp. The
@@ -289,10 +293,10 @@ first. A response waits in the lane until a cycle without a record, and
 because an entry arrives in at most three of every four core cycles it waits
 at most three cycles. Each config read gives exactly one response.
 
-Each of the ``20 * BINS_PER_PIN`` bin counters is 16 bits wide and saturates
-at 0xFFFF. Fail bit ``u`` of pin ``p`` counts in bin
-``floor(u * BINS_PER_PIN / 16)`` of pin ``p``. A counter adds the number of
-failing UIs of its bin in the entry.
+The lane has one bin per pin (``BINS_PER_PIN`` = 1), so it has 20 bin
+counters. Each is 16 bits wide and saturates at 0xFFFF. Fail bit ``u`` of
+pin ``p`` counts in bin ``floor(u * BINS_PER_PIN / 16)`` of pin ``p``. A
+counter adds the number of failing UIs of its bin in the entry.
 
 3.7 Lane registers
 ------------------
@@ -315,22 +319,25 @@ Address  Name            Type  Fields
                                [18] TX_EMPTY
 0x05     WORDS           ro    [47:0] data entries compared
 0x06     FAIL_WORDS      ro    [47:0] failing entries
-0x07     CLEAR           wo    any write clears WORDS, FAIL_WORDS, the fail map,
-                               the first fail registers and the bin counters,
-                               and EDC_FAIL_WORDS (release 1.1)
+0x07     CLEAR           wo    any write clears WORDS, FAIL_WORDS,
+                               EDC_FAIL_WORDS, the fail map, the first fail
+                               registers and the bin counters. Reads return 0.
 0x08+k   FAIL_MAP        ro    k = 0 to 4: fail map bits [64k+63:64k]
 0x10+k   FIRST_WORD      ro    k = 0 to 4: received bits [64k+63:64k] of the
                                first failing entry
 0x15     FIRST_INFO      ro    [63] valid, [51:28] address, [27:0] cycle stamp
 0x16     EDC_FAIL_WORDS  ro    [47:0] failing entries with at least one failing
-                               EDC bit (release 1.1)
-0x20+j   COUNT           ro    counters ``4j`` to ``4j+3``, counter ``n`` at bits
-                               [16(n mod 4)+15:16(n mod 4)], counter
-                               ``n = p * BINS_PER_PIN + bin``
+                               EDC bit
+0x20+j   COUNT           ro    j = 0 to 4: counters ``4j`` to ``4j+3``, counter
+                               ``n`` at bits [16(n mod 4)+15:16(n mod 4)],
+                               counter ``n = p * BINS_PER_PIN + bin``.
+                               Addresses 0x25 and up read 0.
 =======  ==============  ====  =====================================================
 
 The cycle stamp counts core cycles from the last start token with bit 0 set,
-and stops at its largest value. Every register resets to 0 on a core reset.
+and stops at its largest value. Every register resets to 0 on a core reset,
+except ``STATUS`` bits [17] ``QUEUE_EMPTY`` and [18] ``TX_EMPTY``, which show
+the state of the token queue and the TX FIFO and read 1 after a core reset.
 A register write and a hardware update of the same register in one cycle give
 the hardware update to sticky bits that are set, and the write to everything
 else (a w1c write never clears a bit that is set in the same cycle).
@@ -348,8 +355,16 @@ The following rules complete sections 3.2 to 3.7.
   cycle in which its ``stop_fail`` is high. A ``CLEAR`` taken at the lane's
   pins in cycle 0 leaves them at 0 in cycle 2. An entry whose ``stop_fail``
   is high in cycle 2 therefore meets the clear and is not counted (section
-  3.7), and one whose ``stop_fail`` is high in cycle 3 or later is counted
-  (release 1.1).
+  3.7), and one whose ``stop_fail`` is high in cycle 3 or later is counted.
+* A write to ``CTRL``, ``MASK`` or ``SEED`` taken at the lane's pins in
+  cycle 0 changes the register in cycle 1, and each field takes effect
+  between two entries. ``MASK``, ``EDC_EN`` and ``EDC_DELAY`` apply to the
+  entries that leave the FIFO from cycle 1 on, ``DBI_EN`` from cycle 2 on and
+  ``PATTERN`` from cycle 3 on, so ``PATTERN`` can take effect up to two
+  entries after the other fields. ``LOG_EN`` applies to the records of the
+  entries that leave from cycle 0 on. Write tokens taken from cycle 1 on are
+  coded with the new ``DBI_EN``, and from cycle 2 on with the new
+  ``PATTERN``. ``SEED`` is used by start tokens taken from cycle 1 on.
 * ``stop_fail`` and the fail record of an entry appear in the same cycle,
   two cycles after the entry leaves the FIFO. The cycle stamp of
   ``FIRST_INFO`` is taken in the cycle in which the entry leaves the FIFO.
@@ -360,8 +375,9 @@ The following rules complete sections 3.2 to 3.7.
 * ``STATUS.RX_RESET`` and ``STATUS.TX_RESET`` are set by a reset that starts
   while the core side is out of reset. A reset of all domains together
   leaves them clear.
-* ``STATUS.TX_DROP`` is also set by a write token that finds the TX FIFO
-  full. A dropped write token still advances the write generator, so that
+* ``STATUS.TX_DROP`` is set only by write tokens. Besides the TX reset of
+  section 3.4, a write token that finds the TX FIFO full is dropped and sets
+  it. A dropped write token still advances the write generator, so that
   every later word keeps the pattern word of its own token.
 * After a TX reset the TX side raises ``tx_flush`` once. After a core reset
   alone it does not, because the top's next start token carries the flush.
@@ -413,7 +429,8 @@ scan_out           out    68      scan_clk    as scan_in
 =================  =====  ======  ==========  ============================================
 
 ``tl_in_ready`` is low while the core is in reset. The first packet word is
-taken from the first cycle in which ``tl_in_ready`` is high.
+taken from the first cycle in which ``tl_in_ready`` is high. ``tl_out_valid``
+and ``tl_out_data`` hold until the word is taken.
 
 4.2 Tester link packets
 -----------------------
@@ -451,18 +468,18 @@ Code    Name          Payload  Response  Action
 0x09    COMMAND       0        0         immediate bits, section 4.4
 ======  ============  =======  ========  =====================================================
 
-A response is a header word with the request's opcode in [63:56], a status in
-[55:48], the request's address in [47:32] and, for TOP_READ, the value in
-[31:0] (else 0), followed by its payload words. Status 0 is done, 1 is
-refused (nothing was changed and no payload follows), and 2 is an unknown
-opcode. A packet with an unknown opcode has no payload.
+Header bits that an opcode does not use are ignored. A response is a header
+word with the request's opcode in [63:56], a status in [55:48], the request's
+whole address field in [47:32] and, for TOP_READ, the value in [31:0] (else
+0), followed by its payload words. Status 0 is done, 1 is refused (nothing
+was changed and no payload follows), and 2 is an unknown opcode. A packet
+with an unknown opcode has no payload.
 
-The link never waits for a running test. A VEC_WRITE or VEC_READ of the set
-that a running test uses (``TEST_CTRL.SET`` while ``STATUS.RUNNING``) is
-refused, and its payload is taken and dropped. Once the test's last read token
-has been broadcast, the set is free again. A LOG_READ of a lane whose fail
-log writer is writing waits for a cycle in which it does not, which comes
-within four cycles.
+The link never waits for a running test. A VEC_WRITE or VEC_READ of the
+vector set that the running test latched when it started (section 4.8) is
+refused while ``STATUS.RUNNING`` is high, and its payload is taken and
+dropped. A LOG_READ of a lane whose fail log writer is writing waits for a
+cycle in which it does not, which comes within four cycles.
 
 4.3 Tests
 ---------
@@ -470,8 +487,10 @@ within four cycles.
 A test is started by COMMAND bit 0. The top then broadcasts a start token
 with bits 0, 1 and 2 set and issues ``TEST_COUNT`` accesses at the addresses
 of section 4.5, as writes, reads, or all writes followed by all reads
-(``TEST_CTRL.OP``). With ``TEST_CTRL.LOOP`` the test repeats, each pass with a
-new start token, until COMMAND bit 1 stops it after the current pass.
+(``TEST_CTRL.OP``). OP 2 writes all ``TEST_COUNT`` addresses and then reads
+the same addresses in the same order. With ``TEST_CTRL.LOOP`` the test
+repeats, each pass with a new start token, until COMMAND bit 1 stops it after
+the current pass.
 
 Each access ``k`` (0 to ``TEST_COUNT`` - 1) uses vector word ``k mod 256`` of
 set ``TEST_CTRL.SET``. A READ command and its read token are created in the
@@ -479,6 +498,25 @@ same cycle. The read token is broadcast ``READ_DELAY`` cycles later. A write
 token is broadcast at once, and its WRITE command follows no earlier than
 ``WRITE_LEAD`` cycles later. Write tokens wait while any enabled lane's
 ``tx_room`` is low. A command waits for ``ca_ready``.
+
+READs are taken as fast as ``ca_ready`` allows, one in every PHY slot when the
+CA slice is ready in each. WRITEs are slower, because write tokens run at
+most eight ahead of the WRITEs taken (section 4.8) and wait for ``tx_room``.
+From ``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate, eight
+WRITEs per ``WRITE_LEAD`` + 5 cycles. Below 14, ``tx_room`` also holds write
+tokens back, by an amount that depends on the phase of each lane's ``clk_wd``
+against ``clk_core``. The following table gives the sustained WRITE rate
+measured in simulation at the ports with ``ca_ready`` in every PHY slot and
+all eight lanes enabled, over several sets of ``clk_wd`` phases.
+
+==============  ==========================================
+WRITE_LEAD      WRITEs per 1,000 PHY slots
+==============  ==========================================
+0               702 to 720
+4               648 to 672
+16              515 to 518
+63              159 to 160
+==============  ==========================================
 
 When a read token and a write token are due on ``bc_*`` in one cycle, the read
 token goes first and the write token waits one cycle. Start tokens and
@@ -491,12 +529,15 @@ Each lane's ``stop_fail`` is registered above the lane, masked by
 ``STOP_EN``, ORed over the lanes and registered in ``ca_gen`` as the halt.
 Counting the cycle in which the failing entry leaves the lane's RX FIFO as 0,
 the halt is set in cycle 4 and no command is valid on ``ca_*`` from cycle 5
-on. The halt holds until COMMAND bit 2 clears it, and the test then resumes
-where it stopped. A ``stop_fail`` in the same cycle as the clear sets the halt
-again. ``STATUS.HALT_LANES`` records which lanes raised it.
+on. The halt holds until COMMAND bit 2 clears ``HALTED`` and ``HALT_LANES``,
+and the test then resumes where it stopped. Starting a test or a sweep clears
+both too. Between two clears, ``HALT_LANES`` collects every lane enabled in
+``STOP_EN`` whose ``stop_fail`` arrives. A ``stop_fail`` in the same cycle as
+a clear sets the halt again.
 
 COMMAND bits are: [0] start test, [1] stop test after the current pass,
-[2] clear halt, [3] start sweep, [4] clear the fail logs.
+[2] clear halt, [3] start sweep, [4] clear the fail logs. Bit 1 has no effect
+on a sweep.
 
 A sweep (COMMAND bit 3) runs the test once at each point of delay ``d``
 (inner loop, 0 to ``SWEEP.DLY_LAST``) and threshold ``t`` (0 to
@@ -524,14 +565,16 @@ delay ``d``) is written to entry ``(L mod 4) * 64 + t`` of pass map ``L / 4``.
 The fail log of lane ``L`` stores that lane's records, while ``TEST_CTRL.LOG``
 is set (``SWEEP.LOG`` during a sweep), in entries 0 to 255 in arrival order.
 When all 256 are used, further records are dropped and counted. LOG_READ
-returns an entry as stored. COMMAND bit 4 empties every log. Lane register
-read responses pass through the same block to the link.
+returns an entry as stored. COMMAND bit 4 empties every log and zeroes its
+dropped count in ``LOG_COUNT``. Lane register read responses pass through the
+same block to the link.
 
 4.7 Top registers
 -----------------
 
-Top registers are 32 bits wide. Unused bits read 0. They are listed in the
-following table.
+Top registers are 32 bits wide. Every top register resets to 0 on a core
+reset, unused bits read 0 and addresses not listed read 0. The registers are
+listed in the following table.
 
 =======  =============  ====  =====================================================
 Address  Name           Type  Fields
@@ -560,23 +603,35 @@ Address  Name           Type  Fields
 The following rules complete sections 4.2 to 4.7.
 
 * A read token is on ``bc_*`` exactly ``READ_DELAY + 6`` cycles after the
-  cycle in which its READ is taken (``ca_valid`` and ``ca_ready`` high).
+  cycle in which its READ is taken (``ca_valid`` and ``ca_ready`` high), while
+  ``READ_DELAY`` is held.
+* ``READ_DELAY`` also acts on the read tokens in flight, each counted from
+  its own READ. Tokens are sent in READ order, at most one per cycle, and
+  none is lost or sent twice. Each token is on ``bc_*`` in the first cycle
+  ``B`` that comes after the previous token's cycle and is at least
+  ``READ_DELAY + 6`` cycles after its own READ, where ``READ_DELAY`` is the
+  value in cycle ``B - 4``. When the value is raised, the tokens in flight
+  wait for the new delay. When it is lowered, the tokens whose new time has
+  passed are sent one per cycle, so they can arrive later than
+  ``READ_DELAY + 6`` cycles after their READs.
 * Write tokens run at most eight ahead of the WRITEs taken by the CA slice,
   and none is sent while the test is halted.
 * ``TEST_CTRL.OP`` 3 acts as 1. OP, ADDR_MODE, SET, ``TEST_COUNT`` and
-  ``TEST_ADDR`` are latched when a test starts. LOOP, ``READ_DELAY``,
+  ``TEST_ADDR`` are latched when a test starts. LOG, LOOP, ``READ_DELAY``,
   ``WRITE_LEAD``, ``LANE_EN``, ``STOP_EN`` and ``SWEEP_DRAIN`` act at once.
-* ``STATUS.RUNNING`` stays high until the test's last token is on ``bc_*``.
-  The vector set is free from then on.
-* In a loop, each pass waits until its last token is sent and then
-  ``SWEEP_DRAIN`` cycles before the next start token. Every start token of a
-  test, loop passes included, has bits 0, 1 and 2 set.
+* ``STATUS.RUNNING`` stays high until the test's last command is taken and
+  its last token is on ``bc_*``, so no WRITE or token of the test is pending
+  when it falls. The vector set is free from then on.
+* In a loop, each pass waits until its last command is taken and its last
+  token is on ``bc_*``. The next pass's start token is on ``bc_*`` at least
+  ``SWEEP_DRAIN + 4`` cycles after both (a sweep counts ``SWEEP_DRAIN`` from
+  its last READ instead, section 4.4). Every start token of a test, loop
+  passes included, has bits 0, 1 and 2 set.
 * COMMAND bits 0 and 3 are refused while a test or a sweep runs, or when both
   are set in one command. A refused COMMAND changes nothing, including its
   bits 1, 2 and 4.
-* Starting a test or a sweep clears ``HALTED`` and ``HALT_LANES``. A
-  ``stop_fail`` of a lane enabled in ``STOP_EN`` sets the halt also when no
-  test runs.
+* A ``stop_fail`` of a lane enabled in ``STOP_EN`` sets the halt also when
+  no test runs.
 * A TOP_WRITE to a read-only or unlisted address changes nothing and answers
   with status 0.
 * A sweep clears each lane's ``STATUS`` by writing 0xFF to it, repeats the
@@ -593,6 +648,12 @@ The following rules complete sections 4.2 to 4.7.
 5. Integration contract
 =======================
 
+* ``rx_clk`` and ``clk_wd`` run at 1.0 GHz. The design was verified with
+  both at exactly 1.000 ns, at random phases against ``clk_core`` (0.7407 ns)
+  and each other, and timed at 1,000 ps. Other frequencies are outside this
+  contract. The margin of ``tx_room`` relies on the TX FIFO draining one word
+  per nanosecond, so a slower ``clk_wd`` can fill the FIFO and drop write
+  tokens.
 * The PHY keeps ``rx_clk`` and ``clk_wd`` running for at least 8 cycles while
   their resets are low, and without a break after them.
 * The PHY slice holds each word launched with ``tx_valid`` until the write

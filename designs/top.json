@@ -177,7 +177,8 @@
       "+test=tx_reset",
       "+test=reset_sweep +phase=1",
       "+test=sweep",
-      "+test=write_read +backpressure=30"
+      "+test=write_read +backpressure=30",
+      "+test=loop_drain,read_delay_change,pattern_change,tx_drop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,6 +158,8 @@ package pce_tb_pkg;
   int          ca_commands    = 0;
   real         ca_last_take   = -1.0;
   real         ca_first_valid = -1.0;
+  int          ca_take_limit  = -1;
+  real         ca_take_ns [$];
 
   function automatic void ca_expect_pass(input logic [39:0] cmds [$], input logic [7:0] chan,
                                          input bit loop);

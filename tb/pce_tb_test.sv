@@ -405,6 +405,7 @@ package pce_tb_test_pkg;
     } test_t;
 
     lane_cfg_t   lane_cfg [LANES];
+    logic [63:0] status_also [LANES] = '{default: '0};  // further STATUS bits of a clean test
     real         start_offered = 0.0;
     logic [7:0]  count_lanes   = 8'hFF;
     int          write_checks_base [LANES];
@@ -540,6 +541,12 @@ package pce_tb_test_pkg;
     endfunction
 
     task automatic start_test(input test_t t);
+      load_test(t);
+      start_loaded();
+    endtask
+
+    // registers, lane counts and models set up for a test not yet started
+    task automatic load_test(input test_t t);
       program_test(t);
       queue_lane_write(t.lanes, LREG_CLEAR, 64'd1);
       queue_lane_write(t.lanes, LREG_STATUS, 64'hFF);
@@ -547,6 +554,9 @@ package pce_tb_test_pkg;
       expect_commands(t);
       prepare_channels(t);
       for (int l = 0; l < lane_count; l++) flush_pending[l] = t.lanes[l];
+    endtask
+
+    task automatic start_loaded();
       ca_first_valid = -1.0;
       start_offered  = $realtime;
       command(CMD_START);
@@ -597,6 +607,7 @@ package pce_tb_test_pkg;
     typedef struct {
       int          words;
       int          fail_words;
+      int          edc_fail_words;
       bit          edc_fail;
       word_t       map;
       bit          first_valid;
@@ -613,6 +624,7 @@ package pce_tb_test_pkg;
       addr_t addr;
       r.words       = 0;
       r.fail_words  = 0;
+      r.edc_fail_words = 0;
       r.edc_fail    = 0;
       r.map         = '0;
       r.first_valid = 0;
@@ -650,7 +662,10 @@ package pce_tb_test_pkg;
           pins[p] = |bits[16 * p +: 16];
         end
         if (pins == '0) continue;
-        if (|pins[19:18]) r.edc_fail = 1;
+        if (|pins[19:18]) begin
+          r.edc_fail = 1;
+          r.edc_fail_words++;
+        end
         r.fail_words++;
         r.map |= bits;
         if (!r.first_valid) begin
@@ -677,6 +692,7 @@ package pce_tb_test_pkg;
       r = lane_expect(lane);
       expect_lane(lane, LREG_WORDS, 64'(r.words));
       expect_lane(lane, LREG_FAIL_WORDS, 64'(r.fail_words));
+      expect_lane(lane, LREG_EDC_FAIL_WORDS, 64'(r.edc_fail_words));
       want = '0;
       want[ST_FAIL]        = (r.fail_words > 0);
       want[ST_EDC_FAIL]    = r.edc_fail;
@@ -741,16 +757,39 @@ package pce_tb_test_pkg;
       end
     endtask
 
+    function automatic void check_write_count(input int lane);
+      if (write_checks[lane] - write_checks_base[lane] != write_checks_due[lane]) begin
+        fail($sformatf("lane %0d: %0d written words checked, expected %0d", lane,
+                       write_checks[lane] - write_checks_base[lane], write_checks_due[lane]));
+      end
+    endfunction
+
+    // The shorter check of a test in which no lane may fail: commands,
+    // written words, and WORDS, FAIL_WORDS and STATUS of each lane in it.
+    task automatic check_clean(input test_t t, input int commands);
+      int reads;
+      reads = (t.op == 2'd0) ? commands : (t.op == 2'd2) ? commands / 2 : 0;
+      if (ca_taken != commands) fail($sformatf("%0d commands taken, expected %0d", ca_taken, commands));
+      for (int l = 0; l < lane_count; l++) begin
+        if (!t.lanes[l]) continue;
+        check_write_count(l);
+        if (words_sent[l] != reads) begin
+          fail($sformatf("lane %0d channel sent %0d words, expected %0d", l, words_sent[l], reads));
+        end
+        expect_lane(l, LREG_WORDS, 64'(reads));
+        expect_lane(l, LREG_FAIL_WORDS, 64'd0);
+        expect_lane(l, LREG_STATUS, status_of(0, 1) | status_also[l]);
+      end
+      send_queued();
+    endtask
+
     task automatic check_all(input test_t t, input bit full = 0);
       if (ca_taken != (t.op == 2'd2 ? 2 : 1) * t.count) begin
         fail($sformatf("%0d commands taken, expected %0d", ca_taken, (t.op == 2'd2 ? 2 : 1) * t.count));
       end
       for (int l = 0; l < lane_count; l++) begin
         if (!t.lanes[l]) continue;
-        if (write_checks[l] - write_checks_base[l] != write_checks_due[l]) begin
-          fail($sformatf("lane %0d: %0d written words checked, expected %0d", l,
-                         write_checks[l] - write_checks_base[l], write_checks_due[l]));
-        end
+        check_write_count(l);
         if (t.op != 2'd1 && words_sent[l] != t.count) begin
           fail($sformatf("lane %0d channel sent %0d words, expected %0d", l, words_sent[l], t.count));
         end
@@ -778,7 +817,9 @@ package pce_tb_test_pkg;
       end
     endtask
 
+    // A run of several tests powers up once, before the first.
     task automatic power_up();
+      if (clocks_go) return;
       clocks_go = 1;
       #(longest(phy_start_ns) + 20.0);
       @(negedge vif.rx_clk[0]);
@@ -1104,11 +1145,14 @@ package pce_tb_test_pkg;
       for (int l = 0; l < lane_count; l++) begin
         expect_lane(l, LREG_STATUS, status_of(0, 0));
         expect_lane(l, 8'h30, 64'd0);
-        expect_lane(l, 8'h16, 64'd0);
+        expect_lane(l, 8'h17, 64'd0);
+        expect_lane(l, LREG_EDC_FAIL_WORDS, 64'd0);
         expect_lane(l, LREG_WORDS, 64'd0);
       end
       queue_lane_write(8'h10, LREG_WORDS, '1);
+      queue_lane_write(8'h10, LREG_EDC_FAIL_WORDS, '1);
       expect_lane(4, LREG_WORDS, 64'd0);
+      expect_lane(4, LREG_EDC_FAIL_WORDS, 64'd0);
       send_queued();
 
       // every lane drives its own PHY codes
@@ -1324,6 +1368,64 @@ package pce_tb_test_pkg;
       inject[3][access_addr(t, 8)] = word_t'(1) << (PIN_EDC0 * UIS + 7);
       run_test(t, 1);
       for (int l = 0; l < lane_count; l++) inject[l].delete();
+      edc_sweep();
+    endtask
+
+    // A sweep of two delay points. Lanes 0 to 4 get CRC errors at both, lane
+    // 4 with both EDC pins masked, and lane 5, with EDC off, a DQ error at the
+    // second. Each lane's counts are then read over the link.
+    task automatic edc_sweep();
+      test_t       t;
+      logic [31:0] status;
+      int          waited;
+      t         = default_test();
+      t.op      = 2'd0;
+      t.count   = 24;
+      t.log     = 0;
+      t.stop_en = 8'hFF;
+      t.addr    = 24'h062000;
+      for (int l = 0; l < 5; l++) begin
+        inject[l][access_addr(t, 3 + l)]  = word_t'(1) << (PIN_EDC0 * UIS + 16 * (l % 2) + 2 * l);
+        inject[l][access_addr(t, 11 + l)] = word_t'(1) << (PIN_EDC0 * UIS + 16 * ((l + 1) % 2) + 9);
+      end
+      // lane 0 checks each word's own CRC, so this entry fails DQ and EDC pins
+      inject[0][access_addr(t, 16)] = word_t'(1) << (PIN_EDC0 * UIS + 4) | word_t'(1) << (16 * 6 + 1);
+      eye_en[5]   = 1;
+      eye_dly[5]  = 6'd1;
+      eye_vref[5] = 6'd0;
+      queue_lane_write(8'hFF, LREG_CLEAR, 64'd1);
+      program_test(t);
+      send_queued();
+      expect_commands(t);
+      ca_looping = 1;
+      prepare_channels(t);
+      top_write(TREG_SWEEP, {15'd0, 1'b0, 2'd0, 6'd0, 2'd0, 6'd1});
+      top_write(TREG_SWEEP_DRAIN, 32'd40);
+      command(CMD_SWEEP);
+      waited = 0;
+      do begin
+        repeat (40) @(posedge vif.clk_core);
+        waited += 50;
+        top_read(TREG_STATUS, status);
+      end while (status[3] !== 1'b1 && waited < 10000);
+      if (status[3] !== 1'b1) fail("EDC sweep did not finish");
+      drain();
+      if (ca_taken != 2 * t.count) fail($sformatf("EDC sweep issued %0d commands, expected %0d", ca_taken, 2 * t.count));
+      if (eye_hits[5] == 0) fail("bench: the failing point of lane 5 was never read");
+      ca_looping = 0;
+      eye_en[5]  = 0;
+
+      for (int l = 0; l < lane_count; l++) begin
+        lane_result_t r;
+        r = lane_expect(l);
+        if (l < 4 && r.edc_fail_words < 4) fail($sformatf("bench: lane %0d has %0d EDC fails, at least 4 injected", l, r.edc_fail_words));
+        expect_lane(l, LREG_WORDS, 64'(r.words));
+        expect_lane(l, LREG_FAIL_WORDS, 64'(r.fail_words));
+        expect_lane(l, LREG_EDC_FAIL_WORDS, 64'(r.edc_fail_words));
+        expect_map(l / 4, (l % 4) * 64, (l < 4) ? 64'b00 : (l == 5) ? 64'b01 : 64'b11);
+      end
+      send_queued();
+      for (int l = 0; l < lane_count; l++) inject[l].delete();
     endtask
 
     // ---------------------------------------------------------------- core reset
@@ -1338,8 +1440,12 @@ package pce_tb_test_pkg;
       t.count = 160;
       t.addr  = 24'h070000;
 
-      // every lane fails once before the reset, so that the reset has a fail to clear
-      for (int l = 0; l < lane_count; l++) inject[l][access_addr(t, 8 + l)] = word_t'(1) << (16 * (l % 4) + l);
+      // every lane fails once before the reset, so that the reset has a fail to clear,
+      // and the odd lanes fail an EDC recheck as well
+      for (int l = 0; l < lane_count; l++) begin
+        inject[l][access_addr(t, 8 + l)] = word_t'(1) << (16 * (l % 4) + l);
+        if (l % 2 == 1) inject[l][access_addr(t, 12 + l)] = word_t'(1) << (PIN_EDC0 * UIS + 16 * (l / 4) + l);
+      end
       start_test(t);
       while (ca_taken < t.count + 40) @(posedge vif.clk_core);
 
@@ -1370,6 +1476,7 @@ package pce_tb_test_pkg;
         expect_lane(l, LREG_CTRL, 64'd0);
         expect_lane(l, LREG_WORDS, 64'd0);
         expect_lane(l, LREG_FAIL_WORDS, 64'd0);
+        expect_lane(l, LREG_EDC_FAIL_WORDS, 64'd0);
         expect_lane(l, LREG_STATUS, status_of(0, 0));
         expect_lane(l, LREG_FIRST_INFO, 64'd0);
       end
@@ -1391,6 +1498,7 @@ package pce_tb_test_pkg;
     function automatic void expect_rx_reset_lane(input int lane, input int sent_before);
       expect_lane(lane, LREG_STATUS, 64'h1, 64'h1_006D);
       expect_lane(lane, LREG_FAIL_WORDS, 64'd0);
+      expect_lane(lane, LREG_EDC_FAIL_WORDS, 64'd0);
       expect_lane(lane, LREG_WORDS, 64'(sent_before + 3), '1, RULE_AT_MOST);
       expect_log(lane);
     endfunction
@@ -1518,10 +1626,7 @@ package pce_tb_test_pkg;
         foreach (lanes[i]) if (lanes[i] == l) hit = 1;
         if (!hit) begin
           expect_lane(l, LREG_STATUS, status_of(0, 1));
-          if (write_checks[l] - write_checks_base[l] != write_checks_due[l]) begin
-            fail($sformatf("lane %0d: %0d written words checked, expected %0d", l,
-                           write_checks[l] - write_checks_base[l], write_checks_due[l]));
-          end
+          check_write_count(l);
         end
       end
       send_queued();
@@ -1746,6 +1851,225 @@ package pce_tb_test_pkg;
       ca_stall_en = 0;
     endtask
 
+    // ---------------------------------------------------------------- read latency
+    // Latency that returns a word after_ns after its token is on bc_*. The
+    // channel counts from the end of the READ's PHY slot, which comes half a
+    // slot after the READ on average.
+    function automatic real latency_after_token(input int read_delay, input real after_ns);
+      return (read_delay + 6) * core_period + after_ns - 0.5 * ca_slot_ns;
+    endfunction
+
+    function automatic void set_read_latency(input real ns);
+      for (int l = 0; l < lane_count; l++) read_latency_ns[l] = ns;
+    endfunction
+
+    // ---------------------------------------------------------------- loop drain
+    // Words return 2 ns after their tokens, so a pass that starts before the
+    // last token of the pass before has been sent and drained empties the
+    // token queue ahead of them.
+    task automatic run_loop_drain();
+      test_t t;
+      int    sweep_drain = 16;
+      int    least;
+      power_up();
+      set_all_lanes(PAT_ALT, 0, 0, 0, 0);
+      queue_lane_write(8'hFF, LREG_SEED, 64'd0);
+      queue_top_write(TREG_SWEEP_DRAIN, 32'(sweep_drain));
+      t            = default_test();
+      t.op         = 2'd0;
+      t.count      = 30;
+      t.loop       = 1;
+      t.log        = 0;
+      t.read_delay = 40;
+      t.addr       = 24'h120000;
+      set_read_latency(latency_after_token(t.read_delay, 2.0));
+      ca_take_ns.delete();
+      start_test(t);
+      while (ca_taken < 2 * t.count + t.count / 2) @(posedge vif.clk_core);
+      command(CMD_STOP);
+      wait_test_end();
+
+      // last token, drain and the 24 cycles from the start token
+      least = t.read_delay + 6 + sweep_drain + 24;
+      for (int n = 1; n * t.count < ca_take_ns.size(); n++) begin
+        int gap;
+        gap = int'((ca_take_ns[n * t.count] - ca_take_ns[n * t.count - 1]) / core_period);
+        $display("loop pass %0d: first command %0d cycles after the last READ of the pass before", n + 1, gap);
+        if (gap < least) fail($sformatf("loop pass %0d started %0d cycles after the last READ, at least %0d expected",
+                                        n + 1, gap, least));
+      end
+      check_clean(t, 3 * t.count);
+      set_read_latency(12.0);
+    endtask
+
+    // ---------------------------------------------------------------- READ_DELAY during a test
+    // READ_DELAY is written while some 25 tokens are in flight. The channel
+    // takes up a higher latency before the register changes and a lower one
+    // after, so that no word comes ahead of its token.
+    task automatic run_read_delay_change();
+      int    delays [4] = '{29, 31, 27, 33};
+      test_t t;
+      vec_t  raw [$];
+      power_up();
+
+      // distinct vector words for the accesses, which the case data's set
+      // does not have
+      prbs_words(31, CASE_SEED, 100, raw);
+      foreach (raw[i]) queue_vec_write(1'b0, i, raw[i]);
+      send_queued();
+      set_all_lanes(PAT_VECTOR, 0, 0, 0, 0);
+      foreach (delays[i]) begin
+        int in_flight;
+        t            = default_test();
+        t.op         = 2'd0;
+        t.count      = 100;
+        t.read_delay = 30;
+        t.addr       = 24'h130000 + 24'(i << 12);
+        set_read_latency(latency_after_token(t.read_delay, 1.0));
+        start_test(t);
+        repeat (60) @(posedge vif.clk_core);
+        in_flight = ca_taken - words_sent[0];
+        if (delays[i] > t.read_delay) set_read_latency(latency_after_token(delays[i], 1.0));
+        top_write(TREG_READ_DELAY, 32'(delays[i]));
+        if (delays[i] < t.read_delay) set_read_latency(latency_after_token(delays[i], 1.0));
+        $display("READ_DELAY %0d written with %0d reads of lane 0 in flight", delays[i], in_flight);
+        if (in_flight < 8) fail($sformatf("bench: only %0d reads in flight when READ_DELAY was written", in_flight));
+        wait_test_end();
+        check_clean(t, t.count);
+      end
+      set_read_latency(12.0);
+    endtask
+
+    // ---------------------------------------------------------------- pattern change
+    localparam logic [30:0] CHANGE_SEED = 31'h2468ACE;
+
+    // coded words of a pattern from CHANGE_SEED, DBI off
+    function automatic void seeded_words(input int pattern, input int count, ref word_t words [$]);
+      vec_t raw [$];
+      if (pattern == PAT_PRBS15 || pattern == PAT_PRBS31) begin
+        prbs_words(pattern == PAT_PRBS15 ? 15 : 31, CHANGE_SEED, count, raw);
+      end else begin
+        for (int k = 0; k < count; k++) begin
+          if (pattern == PAT_VECTOR) raw.push_back(vector_sram[0][k % 256]);
+          else raw.push_back(pattern_words[1024 * pattern + k][VEC_BITS-1:0]);
+        end
+      end
+      words.delete();
+      foreach (raw[i]) words.push_back(code_word(raw[i], 0));
+    endfunction
+
+    // Ten accesses run under the first pattern. ca_ready is then held low
+    // until nothing is in flight, CTRL.PATTERN changes on every lane, and the
+    // remaining accesses must follow the new pattern at the word count since
+    // the seed. A write test's tokens run ahead of its WRITEs, so the words
+    // launched by then keep the first pattern.
+    task automatic pattern_change(input int from, input int to, input logic [1:0] op, input addr_t addr);
+      test_t t;
+      word_t old_words [$];
+      word_t new_words [$];
+      int    launched [LANES];
+      seeded_words(from, 40, old_words);
+      seeded_words(to, 40, new_words);
+      set_all_lanes(from, 0, 0, 0, 0);
+      queue_lane_write(8'hFF, LREG_SEED, 64'(CHANGE_SEED));
+      t       = default_test();
+      t.op    = op;
+      t.count = 40;
+      t.log   = 0;
+      t.addr  = addr;
+      load_test(t);
+      for (int l = 0; l < lane_count; l++) begin
+        launched[l] = tx_words[l];
+        for (int k = 0; k < t.count; k++) begin
+          if (op == 2'd0) mem[l][access_addr(t, k)] = (k < 10) ? old_words[k] : new_words[k];
+          else expect_wr[l][access_addr(t, k)] = (k < 10) ? old_words[k] : new_words[k];
+        end
+      end
+      ca_take_limit = 10;
+      start_loaded();
+      while (ca_taken < 10) @(posedge vif.clk_core);
+      for (int l = 0; l < lane_count; l++) while (reads_due[l] > 0) @(posedge vif.clk_core);
+      repeat (40) @(posedge vif.clk_core);
+
+      if (op == 2'd0) begin
+        expect_lane(0, LREG_WORDS, 64'd10);
+        send_queued();
+      end else begin
+        for (int l = 0; l < lane_count; l++) begin
+          launched[l] = tx_words[l] - launched[l];
+          for (int k = 10; k < launched[l]; k++) expect_wr[l][access_addr(t, k)] = old_words[k];
+        end
+        $display("lane 0: %0d words launched before the pattern change", launched[0]);
+      end
+      for (int l = 0; l < lane_count; l++) lane_cfg[l].pattern = to;
+      lane_write(8'hFF, LREG_CTRL, ctrl_of(lane_cfg[0]));
+      ca_take_limit = -1;
+      wait_test_end();
+      $display("pattern %0d to %0d, TEST_CTRL.OP %0d", from, to, op);
+      check_clean(t, t.count);
+    endtask
+
+    task automatic run_pattern_change();
+      power_up();
+      load_vectors(40, 0);
+      pattern_change(PAT_VECTOR, PAT_PRBS15, 2'd0, 24'h140000);
+      pattern_change(PAT_CHECKER, PAT_PRBS15, 2'd0, 24'h141000);
+      pattern_change(PAT_PRBS15, PAT_PRBS31, 2'd0, 24'h142000);
+      pattern_change(PAT_VECTOR, PAT_PRBS15, 2'd1, 24'h143000);
+    endtask
+
+    // ---------------------------------------------------------------- TX_DROP
+    // Lane 1 is in a TX reset of 180 clk_wd cycles, from about 20 cycles
+    // before the start token. Write tokens wait for its tx_room while it is
+    // in LANE_EN, so only a test that leaves it out drops write tokens.
+    task automatic start_in_tx_reset();
+      fork
+        tx_reset_pulse(1, 180);
+      join_none
+      wait (vif.tx_rst_n[1] === 1'b0);
+      repeat (20) @(posedge vif.clk_core);
+      start_loaded();
+    endtask
+
+    task automatic run_tx_drop();
+      test_t       t;
+      logic [63:0] dropped;
+      power_up();
+      set_all_lanes(PAT_PRBS31, 0, 1, 0, 1);
+      status_also[1] = 64'(1) << ST_TX_RESET;
+
+      // reads, then writes and reads, with lane 1 in LANE_EN
+      for (int op = 0; op <= 2; op += 2) begin
+        t       = default_test();
+        t.op    = 2'(op);
+        t.count = 20;
+        t.addr  = 24'h150000 + 24'(op << 12);
+        load_test(t);
+        start_in_tx_reset();
+        wait_test_end();
+        wait (vif.tx_rst_n[1] === 1'b1);
+        repeat (40) @(posedge vif.clk_core);
+        check_clean(t, (op == 2 ? 2 : 1) * t.count);
+      end
+
+      // writes with lane 1 outside LANE_EN
+      t       = default_test();
+      t.op    = 2'd1;
+      t.count = 20;
+      t.lanes = 8'hFD;
+      t.addr  = 24'h152000;
+      queue_lane_write(8'h02, LREG_STATUS, 64'hFF);
+      load_test(t);
+      start_in_tx_reset();
+      wait_test_end();
+      wait (vif.tx_rst_n[1] === 1'b1);
+      repeat (40) @(posedge vif.clk_core);
+      dropped = (64'(1) << ST_TX_DROP) | (64'(1) << ST_TX_RESET);
+      expect_lane(1, LREG_STATUS, dropped, dropped);
+      check_clean(t, t.count);
+      status_also[1] = '0;
+    endtask
+
     task automatic finish_run();
       repeat (20) @(posedge vif.clk_core);
       if (responses_due != 0 || response_words.size() != 0) fail("link left with words pending");
@@ -1755,24 +2079,42 @@ package pce_tb_test_pkg;
       $finish;
     endtask
 
-    task automatic run(input string name);
+    // A comma-separated list runs its tests one after the other.
+    task automatic run(input string names);
+      int first;
       settle_phases();
       load_cases();
-      case (name)
-        "workload":    run_workload();
-        "patterns":    run_patterns();
-        "registers":   run_registers();
-        "stop":        run_stop();
-        "edc":         run_edc();
-        "core_reset":  run_core_reset();
-        "rx_reset":    run_rx_reset();
-        "tx_reset":    run_tx_reset();
-        "reset_sweep": run_reset_sweep();
-        "sweep":       run_sweep();
-        "write_read":  run_write_read();
-        default:       fail($sformatf("unknown test %s", name));
-      endcase
+      first = 0;
+      while (first < names.len()) begin
+        int last;
+        last = first;
+        while (last < names.len() && names[last] != ",") last++;
+        run_one(names.substr(first, last - 1));
+        first = last + 1;
+      end
       finish_run();
+    endtask
+
+    task automatic run_one(input string name);
+      $display("test %s", name);
+      case (name)
+        "workload":          run_workload();
+        "patterns":          run_patterns();
+        "registers":         run_registers();
+        "stop":              run_stop();
+        "edc":               run_edc();
+        "core_reset":        run_core_reset();
+        "rx_reset":          run_rx_reset();
+        "tx_reset":          run_tx_reset();
+        "reset_sweep":       run_reset_sweep();
+        "sweep":             run_sweep();
+        "write_read":        run_write_read();
+        "loop_drain":        run_loop_drain();
+        "read_delay_change": run_read_delay_change();
+        "pattern_change":    run_pattern_change();
+        "tx_drop":           run_tx_drop();
+        default:             fail($sformatf("unknown test %s", name));
+      endcase
     endtask
 
   endclass

@@ -50,17 +50,20 @@ module pce_ca_slice
     if (ca_valid === 1'b1 && ca_ready === 1'b1) begin
       last_slot    = slot_of($realtime);
       ca_last_take = $realtime;
+      ca_take_ns.push_back($realtime);
       ca_commands++;
     end
 
-    // at most one command per PHY slot, and stretches without ready
+    // at most one command per PHY slot, stretches without ready, and a
+    // hold once the run's limit of commands is taken
     if (stall_left > 0) begin
       stall_left--;
     end else if (ca_stall_en && $urandom_range(59, 0) == 0) begin
       stall_left = $urandom_range(40, 4);
       ca_stalls++;
     end
-    ca_ready <= (stall_left == 0) && (slot_of($realtime + ca_core_period) != last_slot);
+    ca_ready <= (stall_left == 0) && (slot_of($realtime + ca_core_period) != last_slot) &&
+                (ca_take_limit < 0 || ca_taken < ca_take_limit);
   end
 
   initial ca_ready = 1'b0;

@@ -37,7 +37,7 @@ module pce_channel
   localparam int EDC_LSB = PIN_EDC0 * UIS;
 
   typedef struct {
-    real   due;
+    real   slot_end;
     addr_t addr;
   } read_t;
 
@@ -59,8 +59,8 @@ module pce_channel
       if (ca_data[39:36] == 4'd1) begin
         read_t r;
         // data follows the command's PHY slot, so back-to-back reads stay back to back
-        r.due  = ($floor($realtime / ca_slot_ns) + 1.0) * ca_slot_ns + read_latency_ns[LANE];
-        r.addr = ca_data[ADDR_BITS-1:0];
+        r.slot_end = ($floor($realtime / ca_slot_ns) + 1.0) * ca_slot_ns;
+        r.addr     = ca_data[ADDR_BITS-1:0];
         reads.push_back(r);
         reads_due[LANE] = reads.size();
       end else if (ca_data[39:36] == 4'd2) begin
@@ -160,7 +160,10 @@ module pce_channel
     clean = '0;
     data  = {(WORD_BITS / 32){$urandom}};
 
-    if (reads.size() > 0 && reads[0].due <= $realtime && rx_cycle[LANE] >= hold_until[LANE]) begin
+    // The latency is added when the word is due, so that a new latency
+    // acts on the reads in flight as well.
+    if (reads.size() > 0 && reads[0].slot_end + read_latency_ns[LANE] <= $realtime &&
+        rx_cycle[LANE] >= hold_until[LANE]) begin
       read_t r;
       r     = reads.pop_front();
       reads_due[LANE] = reads.size();

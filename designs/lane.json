@@ -84,7 +84,7 @@
       "+test=queue",
       "+test=reset_core",
       "+test=reset_rx",
-      "+test=reset_tx",
+      "+test=reset_tx,tx_drop",
       "+test=reset_sweep",
       "+test=late_clocks",
       "+test=flush",

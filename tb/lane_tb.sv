@@ -21,6 +21,10 @@ module lane_tb;
   localparam real   DRIVE_DELAY    = 0.1;    // ns after a clock edge
   localparam real   RX_LAUNCH      = 0.2;    // ns after the rx_clk rising edge
 
+  // EDC_FAIL_WORDS is the lane register at 0x16. The bench keeps its own
+  // copy of the address, so that a change of the design's constant is seen.
+  localparam logic [7:0] EDC_FAIL_WORDS_ADDRESS = 8'h16;
+
   localparam logic [30:0] CASE_SEED = 31'h2A5F0C31;
 
   string test_name;
@@ -210,6 +214,7 @@ module lane_tb;
   bit          m_armed = 1'b0;
   longint      m_words;
   longint      m_fail_words;
+  longint      m_edc_fail_words;
   word_t       m_fail_map;
   bit          m_first_valid;
   word_t       m_first_word;
@@ -252,6 +257,7 @@ module lane_tb;
   function automatic void model_clear_results();
     m_words       = 0;
     m_fail_words  = 0;
+    m_edc_fail_words = 0;
     m_fail_map    = '0;
     m_first_valid = 1'b0;
     m_first_word  = '0;
@@ -282,6 +288,7 @@ module lane_tb;
   typedef struct {
     real t_capture;
     bit  with_record;
+    bit  edc;
   } stop_event_t;
 
   typedef struct {
@@ -323,6 +330,31 @@ module lane_tb;
     for (int k = 0; k < 4; k++)
       value[16*k +: 16] = m_count[4*index + k][15:0];
     return value;
+  endfunction
+
+  // ---------------------------------------------------------------- counts from stop_fail
+  // A CLEAR taken at the pins in cycle 0 meets the increment of the entry
+  // whose stop_fail is high in cycle 2, which the monitor sees at the fourth
+  // edge after the CLEAR was driven. That entry is lost, and later ones count.
+  real    clear_meet_ns = -1.0;
+  longint live_fail_words = 0;
+  longint live_edc_fail_words = 0;
+  int     clear_meetings = 0;
+
+  function automatic void live_clear();
+    clear_meet_ns       = now_ns() - DRIVE_DELAY + 4.0 * core_period;
+    live_fail_words     = 0;
+    live_edc_fail_words = 0;
+  endfunction
+
+  function automatic void live_count(stop_event_t stop_event);
+    if (now_ns() > clear_meet_ns + core_period / 2.0) begin
+      live_fail_words++;
+      if (stop_event.edc)
+        live_edc_fail_words++;
+    end else if (now_ns() > clear_meet_ns - core_period / 2.0) begin
+      clear_meetings++;
+    end
   endfunction
 
   function automatic real stop_earliest(real t_capture);
@@ -427,7 +459,10 @@ module lane_tb;
               m_phy_settle = core_cycle + PHY_LIMIT;
             end
             LREG_STATUS: m_status = m_status & ~value[7:0];
-            LREG_CLEAR:  model_clear_results();
+            LREG_CLEAR: begin
+              model_clear_results();
+              live_clear();
+            end
             default: ;
           endcase
         end
@@ -471,9 +506,10 @@ module lane_tb;
         end
         if (item.data[START_WRITE_GEN])
           gen_seed(m_write_gen, m_seed);
+        // a flush that meets a TX reset is lost, and the reset's own follows
         if (item.data[START_FLUSH]) begin
           tx_item.flush    = 1'b1;
-          tx_item.optional = 1'b0;
+          tx_item.optional = m_tx_in_reset;
           tx_item.word     = '0;
           tx_expect.push_back(tx_item);
         end
@@ -678,7 +714,8 @@ module lane_tb;
       return;
 
     // failing entry
-    stop_expect.push_back('{t_capture: t_capture, with_record: ctrl_log()});
+    stop_expect.push_back('{t_capture: t_capture, with_record: ctrl_log(),
+                            edc: fails[WORD_BITS-1:16*PIN_EDC0] != '0});
     if (ctrl_log()) begin
       record_data = {m_last_stamp, m_last_address, failing_pins(fails)};
       record_expect.push_back('{data: record_data, t_capture: t_capture});
@@ -692,6 +729,8 @@ module lane_tb;
       m_first_stamp_high = longint'((stop_latest(t_capture) - m_start_edge) / core_period) + 2;
     end
     m_fail_words++;
+    if (fails[WORD_BITS-1:16*PIN_EDC0] != '0)
+      m_edc_fail_words++;
     for (int p = 0; p < PINS; p++) begin
       for (int u = 0; u < UIS; u++) begin
         if (fails[16*p+u]) begin
@@ -771,6 +810,7 @@ module lane_tb;
             fail("unexpected stop_fail");
         end else begin
           stop_event = stop_expect.pop_front();
+          live_count(stop_event);
           if (stop_event.with_record && !(up_valid === 1'b1 && up_kind === UP_RECORD))
             fail("stop_fail without its fail record in the same cycle");
           latency = longint'((now_ns() - stop_event.t_capture) / core_period * 100.0);
@@ -852,9 +892,10 @@ module lane_tb;
           else if (tx_data !== item.word)
             fail($sformatf("TX word %0d is %h, expected %h", tx_words_seen, tx_data, item.word));
         end
+        // A word launched while tx_rst_n is low is followed by the reset's 0.
         tx_words_seen++;
         tx_last       = tx_data;
-        tx_last_known = 1'b1;
+        tx_last_known = (tx_rst_n === 1'b1);
       end else if (tx_last_known) begin
         if (tx_data !== tx_last)
           fail("tx_data changed in a cycle without a word");
@@ -1074,6 +1115,7 @@ module lane_tb;
   task automatic check_counts();
     check_reg(LREG_WORDS, 64'(m_words), "WORDS");
     check_reg(LREG_FAIL_WORDS, 64'(m_fail_words), "FAIL_WORDS");
+    check_reg(EDC_FAIL_WORDS_ADDRESS, 64'(m_edc_fail_words), "EDC_FAIL_WORDS");
   endtask
 
   task automatic check_results();
@@ -1152,11 +1194,7 @@ module lane_tb;
     phy_since_valid = 4;
   endtask
 
-  task automatic tx_reset_pulse(real length_cycles, real phase);
-    tx_item_t flush_item;
-
-    @(posedge clk_wd);
-    #(phase * wd_period * 1ns);
+  function automatic void tx_reset_fall();
     tx_rst_n         = 1'b0;
     m_tx_in_reset    = 1'b1;
     m_status[1]      = 1'b1;
@@ -1164,7 +1202,11 @@ module lane_tb;
     tx_room_seen_low = 1'b0;
     foreach (tx_expect[i])
       tx_expect[i].optional = 1'b1;
-    #(length_cycles * wd_period * 1ns);
+  endfunction
+
+  function automatic void tx_reset_rise();
+    tx_item_t flush_item;
+
     tx_rst_n = 1'b1;
     tx_expect_zero = 1'b1;
     while (tx_expect.size() != 0 && tx_expect[0].optional)
@@ -1173,6 +1215,14 @@ module lane_tb;
     flush_item.optional = 1'b0;
     flush_item.word     = '0;
     tx_expect.push_front(flush_item);
+  endfunction
+
+  task automatic tx_reset_pulse(real length_cycles, real phase);
+    @(posedge clk_wd);
+    #(phase * wd_period * 1ns);
+    tx_reset_fall();
+    #(length_cycles * wd_period * 1ns);
+    tx_reset_rise();
   endtask
 
   // tx_room must fall during a TX reset and rise within its limit after it
@@ -1431,7 +1481,7 @@ module lane_tb;
     // unused addresses read 0
     check_reg(8'h0D, 64'h0, "address 0x0D");
     check_reg(8'h0F, 64'h0, "address 0x0F");
-    check_reg(8'h16, 64'h0, "address 0x16");
+    check_reg(8'h17, 64'h0, "address 0x17");
     check_reg(8'h1F, 64'h0, "address 0x1F");
     check_reg(8'(LREG_COUNT + COUNT_REGS), 64'h0, "address after the counters");
     check_reg(8'h80, 64'h0, "address 0x80");
@@ -1587,11 +1637,11 @@ module lane_tb;
   // ---------------------------------------------------------------- EDC recheck
   task automatic test_edc();
     int  words;
-    int  delays [3];
+    int  delays [4];
     word_t bits;
 
     words  = 40;
-    delays = '{0, 2, 3};
+    delays = '{0, 1, 2, 3};
     foreach (delays[d]) begin
       begin_test(8'h80 | 8'h10 | 8'(delays[d] << 5) | 8'h08 | 8'(PAT_PRBS31), 20'h0, 31'($urandom) | 31'h1);
 
@@ -1599,6 +1649,9 @@ module lane_tb;
       inject(10 + delays[d], 18 + (d % 2), 5);
       // a DQ error also fails the CRC of its word, delay entries later
       inject(20, 9, 14);
+      // one entry failing on DQ and EDC pins at once
+      inject(30, 2, 6);
+      inject(30, 19 - (d % 2), 11);
       read_burst(words);
 
       // EDC bits after the last read word: entries without data
@@ -1616,8 +1669,58 @@ module lane_tb;
     begin_test(8'h80 | 8'(PAT_ALT), 20'h0, 31'h5);
     inject(4, 18, 0);
     inject(7, 19, 15);
+    inject(9, 2, 3);
     read_burst(12);
     settle();
+    check_results();
+
+    // EDC0 and DQ13 masked: EDC0 never fails, DQ13 still fails EDC1
+    begin_test(8'h80 | 8'h10 | 8'(1 << 5) | 8'(PAT_PRBS15), 20'h4_2000, 31'h0CAB);
+    inject(3, 18, 4);
+    inject(5, 19, 4);
+    inject(7, 13, 8);
+    inject(9, 4, 2);
+    inject(11, 18, 0);
+    inject(11, 19, 15);
+    read_burst(16);
+    settle();
+    check_results();
+
+    test_clear_meets_count();
+  endtask
+
+  // A CLEAR at each of eight successive cycles of a burst in which every
+  // entry fails its EDC recheck. Some of them meet an increment.
+  task automatic test_clear_meets_count();
+    int     words;
+    longint first_word;
+
+    words = 40;
+    clear_meetings = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      begin_test(8'h10 | 8'(1 << 5) | 8'(PAT_PRBS31), 20'h0, 31'($urandom) | 31'h1);
+      for (int k = 1; k < words; k++)
+        inject(k, 18 + k % 2, k % 16);
+      first_word = rx_words_sent;
+      fork
+        read_burst(words);
+      join_none
+      while (rx_words_sent < first_word + 12)
+        @(posedge clk_core);
+      core_edges(trial);
+      reg_write(LREG_CLEAR, 64'h1);
+      settle();
+      check_reg(LREG_FAIL_WORDS, 64'(live_fail_words), "FAIL_WORDS after a CLEAR in a burst");
+      check_reg(EDC_FAIL_WORDS_ADDRESS, 64'(live_edc_fail_words), "EDC_FAIL_WORDS after a CLEAR in a burst");
+    end
+    if (clear_meetings == 0)
+      fail("bench: no CLEAR met an increment");
+    $display("CLEAR met an increment in %0d of 8 trials", clear_meetings);
+
+    // the bench's reference is out of step after a CLEAR in mid-burst
+    reg_write(LREG_CLEAR, 64'h1);
+    bc_flush_queue();
+    core_edges(4);
     check_results();
   endtask
 
@@ -1744,9 +1847,79 @@ module lane_tb;
     read_burst(30);
     settle();
     check_results();
+
+    // a core reset while every entry fails its EDC recheck
+    begin_test(8'h10 | 8'(PAT_PRBS31), 20'h0, 31'h0D15_EA5E);
+    for (int k = 0; k < 80; k++)
+      inject(k, 18 + k % 2, k % 16);
+    fork
+      read_burst(80, 1'b0);
+    join_none
+    core_edges(40);
+    reg_read(EDC_FAIL_WORDS_ADDRESS, value);
+    if (value == 64'h0 || value > 64'(m_edc_fail_words))
+      fail($sformatf("EDC_FAIL_WORDS reads %0d in mid-burst, %0d entries failed so far", value, m_edc_fail_words));
+    fork
+      core_reset_pulse(10, 0.6);
+    join_none
+    wait (core_rst_n === 1'b0);
+    wait (core_rst_n === 1'b1);
+    after_core_release();
+    check_reg(EDC_FAIL_WORDS_ADDRESS, 64'h0, "EDC_FAIL_WORDS in the first cycle after a core reset");
+    settle();
+    check_results();
   endtask
 
   // ---------------------------------------------------------------- RX reset in mid-traffic
+  // An RX reset disarms the compare, and nothing counts until the next start
+  // token. The counts are kept, and that start token does not clear them.
+  // The lane may drop up to WORDS_IN_FLIGHT clean words captured just before
+  // the reset (interface, section 3.4).
+  localparam int WORDS_IN_FLIGHT = 6;
+
+  task automatic test_reset_rx_counts();
+    logic [63:0] value;
+
+    begin_test(8'h80 | 8'h10 | 8'(2 << 5) | 8'h08 | 8'(PAT_PRBS31), 20'h0, 31'h0E1C_0DE5);
+    inject(4, 19, 3);
+    inject(6, 11, 12);
+    inject(9, 18, 0);
+    inject(10, 18, 1);
+    inject(14, 0, 15);
+    fork
+      read_burst(80);
+    join_none
+    rx_edges(40);
+    rx_reset_pulse(3, 0.4);
+
+    // words after the reset are not compared, errors or not
+    rx_edges(10);
+    for (int k = 0; k < 6; k++)
+      rx_push(1'b1, random_word(), '0, 1'b0);
+    settle();
+    check_reg(LREG_FAIL_WORDS, 64'(m_fail_words), "FAIL_WORDS after an RX reset");
+    check_reg(EDC_FAIL_WORDS_ADDRESS, 64'(m_edc_fail_words), "EDC_FAIL_WORDS after an RX reset");
+    reg_read(LREG_WORDS, value);
+    if (value > 64'(m_words) || value + WORDS_IN_FLIGHT < 64'(m_words))
+      fail($sformatf("WORDS reads %0d after an RX reset, %0d words were captured before it", value, m_words));
+    m_words = longint'(value);
+    reg_read(LREG_STATUS, value);
+    if (value[0] !== 1'b1 || value[16] !== 1'b0)
+      fail($sformatf("STATUS 0x%016h after an RX reset, RX_RESET set and ARMED clear expected", value));
+
+    // a start token without CLEAR: the counts go on from where they stopped
+    start_token(3'b001);
+    bc_flush_queue();
+    gen_seed(dram_gen, m_seed);
+    injections.delete();
+    inject(2, 19, 7);
+    inject(5, 3, 3);
+    core_edges(4);
+    read_burst(12);
+    settle();
+    check_results();
+  endtask
+
   task automatic test_reset_rx();
     int lengths [3];
 
@@ -1766,6 +1939,7 @@ module lane_tb;
         check_results();
       end
     end
+    test_reset_rx_counts();
   endtask
 
   // ---------------------------------------------------------------- TX reset in mid-traffic
@@ -1794,6 +1968,114 @@ module lane_tb;
     stop_writes = 1'b0;
     write_tokens(12);
     settle();
+    check_results();
+  endtask
+
+  // ---------------------------------------------------------------- write tokens across a TX reset
+  // Edge 1 is the first core edge that samples tx_rst_n low. The TX FIFO
+  // takes no word from edge 3 on and tx_room is low from edge 4. A word is
+  // pushed at least one edge after the lane takes its token, so every token
+  // taken from DROP_EDGE on is refused.
+  localparam int DROP_EDGE        = 2;
+  localparam int ROOM_LOW_EDGE    = 4;
+  localparam int DROP_BURST       = 5;
+  localparam int DROP_WATCH_EDGES = 8;
+
+  // tx_rst_n falls offset cycles after the last of the edges and is low for 10 ns
+  task automatic tx_drop_pulse(int edges, real offset);
+    core_edges(edges);
+    #(offset * core_period * 1ns);
+    tx_reset_fall();
+    #(10.0 * wd_period * 1ns);
+    tx_reset_rise();
+  endtask
+
+  task automatic tx_drop_reset(int last_edge, real offset, bit start_flush);
+    int          start_edge;
+    int          first_edge;
+    int          final_edge;
+    int          tokens;
+    int          launched;
+    int          refused;
+    longint      words_before;
+    bit          room_low [int];
+    logic [63:0] value;
+    string       series;
+
+    tokens       = start_flush ? 0 : DROP_BURST;
+    first_edge   = last_edge - tokens + 1;
+    final_edge   = (last_edge > DROP_WATCH_EDGES) ? last_edge : DROP_WATCH_EDGES;
+    words_before = tx_words_seen;
+    if (start_flush)
+      series = $sformatf("TX reset %0.2f cycle after edge 0, start token at edge %0d", offset, last_edge);
+    else
+      series = $sformatf("TX reset %0.2f cycle after edge 0, write tokens at edges %0d to %0d",
+                         offset, first_edge, last_edge);
+
+    // one token per cycle, tx_room sampled while each is on bc_*
+    start_edge = (first_edge < 1) ? first_edge - 1 : 0;
+    fork
+      tx_drop_pulse(1 - start_edge, offset);
+    join_none
+    for (int edge_index = start_edge; edge_index < final_edge; edge_index++) begin
+      @(posedge clk_core);
+      if (start_flush && edge_index + 1 == last_edge)
+        start_token(3'b100);
+      else if (edge_index + 1 >= first_edge && edge_index + 1 <= last_edge)
+        bc_push(BC_WRITE, token_item(24'($urandom), random_vector()));
+      @(negedge clk_core);
+      room_low[edge_index + 1] = (tx_room === 1'b0);
+    end
+    for (int k = ROOM_LOW_EDGE + 1; k <= final_edge; k++) begin
+      if (!room_low[k])
+        fail($sformatf("%s: tx_room high after edge %0d", series, k - 1));
+    end
+
+    wait (tx_rst_n === 1'b1);
+    wait_tx_room_after_reset();
+    launched = int'(tx_words_seen - words_before);
+    settle(20);
+
+    // launched words are the first tokens of the burst, in order
+    refused = last_edge - DROP_EDGE + 1;
+    if (refused > tokens)
+      refused = tokens;
+    if (refused < 0)
+      refused = 0;
+    if (launched > tokens - refused)
+      fail($sformatf("%s: %0d words launched, but the tokens from edge %0d on must be refused",
+                     series, launched, DROP_EDGE));
+
+    reg_read(LREG_STATUS, value);
+    if (value[1] !== 1'b1)
+      fail($sformatf("%s: STATUS 0x%016h, TX_RESET clear", series, value));
+    if (refused > 0 && value[7] !== 1'b1)
+      fail($sformatf("%s: %0d of %0d write tokens not launched, %0d of them taken from edge %0d on, and TX_DROP is clear",
+                     series, tokens - launched, tokens, refused, DROP_EDGE));
+    if (launched == tokens && value[7] !== 1'b0)
+      fail($sformatf("%s: TX_DROP set, and %0s", series,
+                     tokens == 0 ? "no write token was sent" : "every write token was launched"));
+    if ((value & ~64'h82) !== (model_status() & ~64'h82))
+      fail($sformatf("%s: STATUS 0x%016h, expected 0x%016h in bits other than TX_RESET and TX_DROP",
+                     series, value, model_status()));
+    reg_write(LREG_STATUS, 64'h82);
+  endtask
+
+  // Write tokens stream on bc_* whatever tx_room shows, as they do when the
+  // top paces them for another lane.
+  task automatic test_tx_drop();
+    real offsets [4];
+    int  last_edges [8];
+
+    offsets    = '{0.15, 0.4, 0.65, 0.9};
+    last_edges = '{-6, 0, 1, 2, 3, 4, 6, 9};
+    begin_test(8'h08 | 8'(PAT_VECTOR), 20'h0, 31'h1);
+    settle(20);
+    foreach (offsets[i]) begin
+      foreach (last_edges[j])
+        tx_drop_reset(last_edges[j], offsets[i], 1'b0);
+      tx_drop_reset(5, offsets[i], 1'b1);
+    end
     check_results();
   endtask
 
@@ -1908,9 +2190,10 @@ module lane_tb;
   task automatic test_saturate();
     int words;
 
-    // pin 7 fails on every UI, so its counters saturate; pin 0 UI 0 does not
+    // pin 7 fails on every UI, so its counters saturate; pin 0 UI 0 does not.
+    // Both fail the recheck of EDC0, which takes EDC_FAIL_WORDS past 4,096.
     words = 65535 / (UIS / BINS_PER_PIN) + 3;
-    begin_test(8'(PAT_CHECKER), 20'h0, 31'h1);
+    begin_test(8'h10 | 8'(PAT_CHECKER), 20'h0, 31'h1);
     for (int k = 0; k < words; k++)
       inject_bits(k, (320'hFFFF << (16 * 7)) | 320'h1);
     read_burst(words, 1'b0);
@@ -1919,7 +2202,6 @@ module lane_tb;
   endtask
 
   task automatic run_test(string name);
-    power_up(name == "late_clocks");
     case (name)
       "workload":    test_workload();
       "patterns":    test_patterns();
@@ -1933,10 +2215,25 @@ module lane_tb;
       "late_clocks": test_late_clocks();
       "flush":       test_flush();
       "saturate":    test_saturate();
+      "tx_drop":     test_tx_drop();
       default:       fail({"unknown test ", name});
     endcase
     settle();
   endtask
+
+  // +test takes one name or several separated by commas, which run in turn
+  // after one power-up. The first name sets the power-up and lane_id.
+  function automatic void split_names(string text, ref string names [$]);
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   // ==========================================================================
   // Run control
@@ -1945,9 +2242,13 @@ module lane_tb;
   initial begin
     real    watchdog_ns;
     int     lane_number;
+    string  run_names;
+    string  names [$];
 
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_names))
+      run_names = "workload";
+    split_names(run_names, names);
+    test_name = names[0];
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("cases=%s", case_dir));
 
@@ -1971,8 +2272,10 @@ module lane_tb;
     wd_phase = 0.05 + 0.9 * real'((lane_number * 61 + 13) % 100) / 100.0;
 
     watchdog_ns = 40000.0;
-    if (test_name == "saturate")
-      watchdog_ns += 2.0 * 4096.0 * real'(BINS_PER_PIN);
+    foreach (names[i]) begin
+      if (names[i] == "saturate")
+        watchdog_ns += 2.0 * 4096.0 * real'(BINS_PER_PIN);
+    end
     fork
       begin
         #(watchdog_ns * 1ns);
@@ -1982,8 +2285,12 @@ module lane_tb;
       end
     join_none
 
-    $display("lane testbench: test %s, lane_id %0d, BINS_PER_PIN %0d", test_name, lane_id, BINS_PER_PIN);
-    run_test(test_name);
+    $display("lane testbench: test %s, lane_id %0d, BINS_PER_PIN %0d", run_names, lane_id, BINS_PER_PIN);
+    power_up(names[0] == "late_clocks");
+    foreach (names[i]) begin
+      test_name = names[i];
+      run_test(test_name);
+    end
 
     if (stop_latency_max > 0) begin
       $display("FIGURE stop_fail_latency_min_x100 %0d", stop_latency_min);

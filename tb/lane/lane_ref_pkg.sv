@@ -33,10 +33,10 @@ package lane_ref_pkg;
     end
   endfunction
 
-  // Raw DQ bits of the next word; the generator always advances.
+  // Raw DQ bits of the next word. Both PRBS registers step on every word,
+  // whatever the pattern.
   function automatic vec_t gen_next(inout gen_t gen, input logic [2:0] pattern, input vec_t vector);
     vec_t raw;
-    logic bit_out;
 
     raw = '0;
     for (int p = 0; p < DQ_PINS; p++) begin
@@ -45,19 +45,13 @@ package lane_ref_pkg;
           3'd0: raw[16*p+u] = (p == int'(gen.words % 16));
           3'd1: raw[16*p+u] = ((p + u + gen.words) % 2) != 0;
           3'd2: raw[16*p+u] = (gen.words % 2) != 0;
-          3'd3: begin
-            bit_out = gen.prbs15[p][14];
-            raw[16*p+u] = bit_out;
-            gen.prbs15[p] = {gen.prbs15[p][13:0], gen.prbs15[p][14] ^ gen.prbs15[p][13]};
-          end
-          3'd4: begin
-            bit_out = gen.prbs31[p][30];
-            raw[16*p+u] = bit_out;
-            gen.prbs31[p] = {gen.prbs31[p][29:0], gen.prbs31[p][30] ^ gen.prbs31[p][27]};
-          end
+          3'd3: raw[16*p+u] = gen.prbs15[p][14];
+          3'd4: raw[16*p+u] = gen.prbs31[p][30];
           3'd5: raw[16*p+u] = vector[16*p+u];
           default: raw[16*p+u] = 1'b0;
         endcase
+        gen.prbs15[p] = {gen.prbs15[p][13:0], gen.prbs15[p][14] ^ gen.prbs15[p][13]};
+        gen.prbs31[p] = {gen.prbs31[p][29:0], gen.prbs31[p][30] ^ gen.prbs31[p][27]};
       end
     end
     gen.words++;

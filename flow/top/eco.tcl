@@ -79,17 +79,63 @@ puts [format "eco: lane input hold with the flat loss %.1f ps" $lane_hold]
 # cannot be mended here, since its port buffers are kept from repair.
 # Sign-off times the slow corner with maximum RC, and read the long reset
 # nets to the end lanes' fail logs 19 ps slower than this stage's
-# extraction (top-016). clk_core is therefore repaired with 20 ps more
-# setup uncertainty than the SDC's 25 ps. A common margin would stop the
+# extraction (top-016), and 30.6 ps slower on the relay to fail log 0 of
+# signoff-top-9. clk_core is therefore repaired with 35 ps more setup
+# uncertainty than the SDC's 25 ps. A common margin would stop the
 # repair at the TX window paths, which it cannot mend, so that margin stays
 # below their slack.
 set setup_margin        5.0
 set core_uncertainty    25.0
-set core_rc_allowance   20.0
+set core_rc_allowance   35.0
 remove_fillers
 global_route -start_incremental
 set_clock_uncertainty -setup [expr {$core_uncertainty + $core_rc_allowance}] [get_clocks clk_core]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal -skip_size_down
+
+# ---------------------------------------------------------------- launch buffers
+# The repair ends where a further step costs more area than it gains, and
+# left the core reset's relays to the far fail logs a few ps short of its
+# target: sign-off read the worst at -0.2 ps (signoff-top-9 before this
+# step). On each clk_core path from a register into a register still under
+# the target, the buffers and inverters from the launching register to the
+# first gate with more inputs are swapped to SLVT. They carry that
+# register's signal alone, so no other path slows, and the hold repair below
+# follows. Hold buffers and paths from the lanes and SRAMs are left alone,
+# since their short paths need the delay.
+set db [ord::get_db]
+set swapped {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 5 -unique_paths_to_endpoint \
+                -slack_max $setup_margin -sort_by_slack] {
+  set end_pin [get_property $path endpoint]
+  if {[get_cells -quiet -of_objects $end_pin] eq ""} continue
+  if {[get_full_name [get_property $path endpoint_clock]] ne "clk_core"} continue
+  set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+  if {$start eq ""} continue
+  set start_inst [sta::sta_to_db_inst $start]
+  if {$start_inst eq "NULL" || [[$start_inst getMaster] isBlock]} continue
+  set start_cell [get_full_name $start]
+  set started 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {!$started} {
+      set started [expr {[get_full_name $cell] eq $start_cell}]
+      continue
+    }
+    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] != 1} break
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [string match hold* [$inst getName]]} break
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    lappend swapped [get_full_name $cell]
+    puts "eco: [get_full_name $cell] $master to [$twin getName] towards [get_full_name $end_pin]"
+  }
+}
+puts "eco: [llength $swapped] launch buffers swapped to SLVT"
 set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 repair_timing -hold -hold_margin 3 -skip_size_down
 unset_clock_uncertainty -hold $lane_clock_pins

@@ -21,6 +21,13 @@ grid and the height to whole rows, which at 4:3 gives a core of 125.28 by
 93.42 um (11,704 um2) that the same cells fill to 61.9%. The outline is set
 in ``flow/lane/config.tcl``.
 
+The outline and pins are kept for release 1.2, whose RTL adds the
+``EDC_FAIL_WORDS`` counter and a PRBS15 register beside each pin's PRBS31
+register in both pattern generators (1,529 more synthesized cells). Its
+routed cells fill the same core to 65.7% without fill (lane skew report of
+signoff-lane-12), 3.7 points over the target, so that the lane's die area
+and pins and the top's floorplan stay as they are.
+
 2. Pins
 =======
 

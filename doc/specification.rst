@@ -273,7 +273,7 @@ Unit               Function
                    burst per point, drains it and collects each lane's pass bit
 ``ca_gen``         READ and WRITE words to the CA slice, linear and walking-one
                    address scans, paced by ``ca_ready``
-``token_delay``    64-entry delay line of read tokens
+``token_delay``    64-entry queue of read tokens, each stamped with its READ cycle
 ``broadcast``      reads the vector SRAMs and drives tokens and configuration
                    packets on ``bc_*``, registered at both ends
 ``stop_reduce``    relays each lane's ``stop_fail``, masks it by ``STOP_EN``,

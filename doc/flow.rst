@@ -404,10 +404,9 @@ File                         Level   Area                              um/pixel
 ===========================  ======  ================================  ===========
 
 The pictures were drawn by ``make image LEVEL=lane`` and ``make image
-LEVEL=top`` on the build of the closure run of commit fa81a14, whose
-layouts signoff-lane-6 and signoff-top-4 signed off and the release run
-rebuilt. The lane's picture came out the same as the one drawn before from
-run lane-009.
+LEVEL=top`` on a build of the release 1.2 layouts (runs lane-010 and
+top-018), which the release run signoff-lane-13 and signoff-top-11
+rebuilt.
 
 11. Functional ECO scripts
 ==========================

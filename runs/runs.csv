@@ -53,3 +53,15 @@ signoff-lane-10,2026-12-22,e24b63a,lane,signoff,40411,7340.3,63.1,18.2,0.0,7.2,0
 signoff-top-8,2026-12-22,e24b63a,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run of e24b63a: the release 1.0 top rebuilt, SIGNOFF PASS, 29 passed"
 signoff-lane_eco1-3,2026-12-22,e24b63a,lane,signoff,40913,7401.9,63.6,17.7,0.0,7.3,0,0,"release 1.1 run of e24b63a: ECO lane SIGNOFF PASS, 28 passed; frozen 7 of 7 (502 added, 0 moved, 0 removed, 0 resized, 1471 nets rerouted); goals 5 of 5; gatesim 24 of 24; mutants 96.7 / 100%"
 signoff-top_eco1-3,2026-12-22,e24b63a,top,signoff,52269,7585.9,46.6,1.8,0.0,3.1,0,0,"release 1.1 run of e24b63a: top with the ECO lane SIGNOFF OPEN, 28 passed; open frozen and goals (tool: frozen stops on a start of equal content, tried again with 1.6d); setup +1.78 ps at func SS on the release's own reset path (was +0.07 on lane 5 up_data[8]); flat timing clk_core +4.6 ps SS; own checks all pass but eco-arcs (slow 4.59 ps), so make signoff fails"
+lane-010,2026-12-23,dc88a9a,lane,finish,41979,7639.2,65.7,15.1,0.0,4.6,0,0,"first layout of the mended RTL (EDC_FAIL_WORDS in the sources, five defects mended): 34,254 synthesized cells against 32,725; flow slack at finish +16.1 ps clk_core, +15.5 ps tx_fclk; outline and pins kept, 65.7% without fill against the 62% target; cells and slack as signed off"
+top-017,2026-12-23,dc88a9a,top,finish,,,,3.1,0.0,0.7,0,0,"first top of the mended RTL; flow slack at finish +3.1 / +0.7 ps; flat timing clk_core +3.2 ps at SS; sign-off setup -0.16 ps on the reset relay to fail log 0 (signoff-top-9)"
+signoff-lane-11,2026-12-23,dc88a9a,lane,signoff,41979,7639.2,65.7,15.1,0.0,4.6,0,0,"lane-010 in the main build: 26 passed; failed record (the recorded figures are release 1.0's) and gatesim (the final netlist's bench build not done in 60 min, with a lane bench version that kept Verilator from inlining it)"
+signoff-top-9,2026-12-23,dc88a9a,top,signoff,,,,-0.16,-0.16,0.9,0,0,"top-017 in the main build: slack 35 of 36, setup -0.16 ps at func SS from u_reset_sync.reset to g_fail_log[0].u_fail_log.up_data_q[52] (flow +30.4 ps); stopped after ir once the top was rebuilt"
+signoff-top-slack-1,2026-12-23,64b7682,top,signoff,,,,-0.17,-0.17,,0,0,"--only parasitics,slack on a draft of the eco stage's SLVT launch buffers that looked at one path an endpoint: 15 cells swapped, the same end at -0.17 ps"
+top-018,2026-12-23,7f1d033,top,finish,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"eco stage with 35 ps RC allowance and SLVT launch buffers on up to five paths an endpoint: 33 cells swapped on the reset relays; flow slack +3.2 / +0.7 ps; sign-off slack 36 of 36 (signoff-top-slack-2); cells and slack as signed off"
+signoff-top-slack-2,2026-12-23,7f1d033,top,signoff,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"--only parasitics,slack on top-018: 36 of 36; worst setup +5.5 ps tl_out_ready to u_link_tx.room_q, hold +0.85 ps tx_data_5[19]"
+signoff-lane-gatesim-1,2026-12-23,64b7682,lane,signoff,,,,,,,,,"--only gatesim with the committed lane bench: 24 of 24 in 480 s"
+signoff-lane-12,2026-12-23,17e3367,lane,signoff,41979,7639.2,65.7,15.1,0.0,4.6,0,0,"first release 1.2 run, clean clone: SIGNOFF PASS, 27 passed; drop 0.59 / 0.59%"
+signoff-top-10,2026-12-23,17e3367,top,signoff,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"first release 1.2 run, clean clone: SIGNOFF PASS, 29 passed; make signoff failed on the top reset simulation alone (the token queue's stamps missing from the list of registers without reset, fixed in fbe3dd5)"
+signoff-lane-13,2026-12-23,fbe3dd5,lane,signoff,41979,7639.2,65.7,15.1,0.0,4.6,0,0,"release 1.2: make signoff from a clean clone, SIGNOFF PASS, 27 passed; every figure as signoff-lane-12 but bench wall time 1.8 s; drop 0.59 / 0.59%"
+signoff-top-11,2026-12-23,fbe3dd5,top,signoff,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"release 1.2: make signoff from a clean clone, SIGNOFF PASS, 29 passed, and every own check passes (make signoff exits 0); every figure as signoff-top-10 but bench wall time 16.5 s; hand-off of both levels in 37 s"

@@ -39,11 +39,11 @@ pce_top   1,116 by 230      signals on M2 to M7, M8 and M9   M9 straps (28 per r
 ========  ================  ===============================  =============================
 
 Every signal pin lies at the die edge. The lane's pins are 0.018 by
-0.038 um on M3, and the top's M5 pins 0.024 by 0.084 um. Each top port
-reaches its lane pin or its logic through one buffer (*Kiwano-PCE top
-floorplan*, section 4). The pin sides are given in the following table,
-with positions in um from the west edge on the routed top of run
-top-fix-slack.
+0.038 um on M3, and the top's M5 pins 0.024 by 0.084 um. Every top port
+has a buffer, and each PHY port reaches its lane pin through one buffer
+alone (*Kiwano-PCE top floorplan*, section 4). The pin sides are given in
+the following table, with positions in um from the west edge on the routed
+top of signoff-top-11.
 
 =====  =====  =====  ============================================  ================================
 Level  Edge   Pins   Signals                                       Position
@@ -62,7 +62,7 @@ top    north  67     ``tl_in_*``, ``core_rst_n`` (M5)              498.444 to 55
 top    north  66     ``tl_out_*`` (M5)                             559.452 to 617.532
 top    north  128    ``scan_in``, ``scan_out`` 0 to 63 (M5)        40 to 90 east of the west edge
                                                                    of lane N for bits 8N to 8N+7
-top    north  11     ``scan_clk``, ``scan_mode``, ``scan_en``,     620.460 to 628.620
+top    north  11     ``scan_clk``, ``scan_mode``, ``scan_en``,     620.460 to 629.532
                      ``scan_in``, ``scan_out`` 64 to 67 (M5)
 =====  =====  =====  ============================================  ================================
 
@@ -90,22 +90,21 @@ Port            Frequency  Source                   Uncertainty (ps),     Enters
 ==============  =========  =======================  ====================  ================
 
 The insertion delays inside the engine are given in the following table
-(make top-report in the release run of commit 2190781, on the layout
-that signoff-top-5 signed off). Arrivals are late ones with the 5%
-derate, and a lane register's arrival includes the lane's internal delay
-from its timing view.
+(``make top-report`` on the layout of signoff-top-11). Arrivals are late
+ones with the 5% derate, and a lane register's arrival includes the lane's
+internal delay from its timing view.
 
 ==============  ==================================  ================  ================  =====
 Clock           Sinks                               SS (ps)           FF (ps)           Limit
 ==============  ==================================  ================  ================  =====
-``clk_core``    8,103 top registers                 507.0 to 609.0    319.2 to 379.3
-``clk_core``    lane registers, latest              597.0             375.6             640
-``clk_core``    skew over every register            30.8              29.4              120
-``clk_core``    skew over the top's registers       30.8              16.8              60
-``clk_wd[N]``   lane registers, latest              147.6             91.8              380
-``rx_clk[N]``   lane registers, latest              292.3             175.5             380
-``scan_clk``    8,103 top registers, shift mode     638.9 to 759.1    404.8 to 476.5
-``scan_clk``    eight lane ``scan_clk`` pins        402.8 to 480.9    250.5 to 293.7
+``clk_core``    8,559 top registers                 527.5 to 622.0    328.9 to 388.5
+``clk_core``    lane registers, latest              617.9             393.2             640
+``clk_core``    skew over every register            22.5              23.9              120
+``clk_core``    skew over the top's registers       22.5              15.0              60
+``clk_wd[N]``   lane registers, latest              154.5             96.1              380
+``rx_clk[N]``   lane registers, latest              308.7             188.8             380
+``scan_clk``    8,559 top registers, shift mode     661.8 to 773.6    412.1 to 482.1
+``scan_clk``    eight lane ``scan_clk`` pins        416.1 to 480.0    254.2 to 296.8
 ==============  ==================================  ================  ================  =====
 
 3.2 clk_core
@@ -115,16 +114,16 @@ The top builds one tree from its ``clk_core`` port to its own registers and
 to the eight lanes' ``clk_core`` pins (*Kiwano-PCE top floorplan*,
 section 8). The 640 ps insertion budget of the specification is counted
 from that port (*Kiwano-PCE specification*, section 5.3), and the engine
-uses 624.6 ps of it at SS. If the chip counts the same limit from its own
-clock root, its tree up to the engine's port can add no more than 15.4 ps at
-SS. The skew over every register of the engine, lanes included, is 45.6 ps
+uses 617.9 ps of it at SS. If the chip counts the same limit from its own
+clock root, its tree up to the engine's port can add no more than 22.1 ps at
+SS. The skew over every register of the engine, lanes included, is 22.5 ps
 at SS against the limit of 120 ps.
 
 The tester link and CA slice budgets count from the mean ``clk_core``
 arrival at the top's registers (section 6). The chip's tree must therefore
 reach the engine's port earlier than the chip's own registers at the far
 end of those links, by the mean insertion of the top's registers, which
-lie 507.7 to 615.3 ps behind the port at SS and 319.9 to 381.4 ps at FF.
+lie 527.5 to 622.0 ps behind the port at SS and 328.9 to 388.5 ps at FF.
 
 3.3 PHY clocks
 --------------
@@ -176,12 +175,19 @@ raises them in the following order, which is that of the top testbench.
 2. ``core_rst_n``, at least 10 ``clk_core`` cycles later.
 
 ``tl_in_ready`` then rises within five cycles (*Kiwano-PCE interface*,
-section 4.8). The opposite order, ``core_rst_n`` first, left no control
-output unknown in the four-state reset simulation of the top (run
-reset-sim-top), but no testbench run uses it. A reset of all domains together leaves ``STATUS.RX_RESET`` and
-``STATUS.TX_RESET`` clear. What a reset of one domain alone does, and the
-first transfer that each port accepts after its reset, are given in
-*Kiwano-PCE interface*, section 3.4.
+section 4.8). While a lane's ``tx_rst_n`` is low, its TX FIFO takes no
+word from the third ``clk_core`` edge that samples the reset, and its
+``tx_room`` is low from the fourth, whether or not ``clk_wd`` has started.
+A reset of all domains together leaves
+``STATUS.RX_RESET`` and ``STATUS.TX_RESET`` clear. What a reset of one
+domain alone does, and the first transfer that each port accepts after its
+reset, are given in *Kiwano-PCE interface*, section 3.4.
+
+The four-state reset simulation of the top raises ``core_rst_n`` first,
+the opposite order, which no testbench run uses. It runs on the RTL, and
+in the release run it left no control output unknown in 121 samples. Of the
+103,591 registers, 59,589 were known after reset, and the 44,002 left
+unknown are registers without a reset, as allowed.
 
 5. PHY and CA slices
 ====================
@@ -222,8 +228,8 @@ straight under its lane pin. Each lane's 660 ports keep the lane's own
 order (*Lane floorplan*, section 2), with ``rx_clk``, ``clk_wd`` and
 ``tx_fclk`` among the control pins between PHY pins 9 and 10. The CA
 slice's 50 ports form a group of their own. The extent of each lane's
-ports is given in the following table (x in um, from the file of run
-top-fix-slack).
+ports is given in the following table (x in um, from the file written from
+the routed top of signoff-top-11).
 
 =========  =======  ===========  ======================  ===========
 Lane       Channel  ``ca_chan``  Ports                   ``rx_clk``
@@ -282,11 +288,10 @@ inputs by a BUFx8. The PHY outputs are loaded with 10 fF, and the top's
 link, CA and scan outputs with 4 fF. The budgets of the lane's top-facing
 pins are derived in *Lane timing constraints*, section 4.
 
-At the top's ports, sign-off gave the TX window at least 9.1 ps of setup
-slack and 3.1 ps of hold slack at every corner (signoff-top-5). The
-engine's worst setup path is internal, from the core reset synchronizer to
-fail logs 0 and 7 (1.8 ps at SS in the same run). The worst input path
-at SS runs from ``tl_in_valid`` to the link's input register (12.9 ps), so
+At the top's ports, sign-off gave the TX window at least 5.7 ps of setup
+slack and 0.85 ps of hold slack at every corner (signoff-top-11). The
+engine's worst setup path in sign-off is an input, from ``tl_out_ready``
+to the link transmitter's room register (5.5 ps at SS in the same run), so
 a tester link input later than its budget is the first port to fail.
 
 7. Scan
@@ -297,25 +302,25 @@ chains 64 to 67 hold the top's own registers. Each chain lies in one clock
 domain and shifts on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
 ASAP7 scan flops have an inverted output alone, so a chain of odd length
 gives out the complement of what was shifted in. The top adds no inverter
-on the way to or from the lanes (run scan-sim-top). The chains are given
-in the following table, from the chain reports of the lane of
-signoff-lane-7 and the top of signoff-top-5. Release 1.1 puts the 48 flops
-of ``EDC_FAIL_WORDS`` into chain 8L+3, which holds 1,610 flops there and
-stays not inverted (an even run), so its 68 chains hold 99,295 flops (the
-ECO lane's chain report).
+on the way to or from the lanes, since its netlist of signoff-top-11
+holds only buffers on those paths. On that layout the scan simulation of
+the top shifted every chain at its reported length and polarity, and 2,609
+flops captured their inputs. The chains are given in the following table,
+from the chain reports of the lane of signoff-lane-13 and the top of
+signoff-top-11.
 
 ======================  ============  ======  ========  ===================================
 Chains                  Clock         Flops   Inverted  Note
 ======================  ============  ======  ========  ===================================
-8L, 8L+1, 8L+3, 8L+4    ``clk_core``  1,562   no
-8L+2, 8L+5              ``clk_core``  1,563   yes
+8L, 8L+1, 8L+3, 8L+4    ``clk_core``  1,650   no
+8L+2, 8L+5              ``clk_core``  1,651   yes
 8L+6                    ``rx_clk``    1,632   no        321 falling-edge flops at the head
 8L+7                    ``clk_wd``    345     yes
-64                      ``clk_core``  2,025   yes
-65 to 67                ``clk_core``  2,026   no
+64                      ``clk_core``  2,139   yes
+65 to 67                ``clk_core``  2,140   no
 ======================  ============  ======  ========  ===================================
 
-The 68 chains hold 98,911 flops, and the longest takes 20.3 us to load at
+The 68 chains hold 103,591 flops, and the longest takes 21.4 us to load at
 100 MHz. ``scan_in[k]`` and ``scan_out[k]`` of chain k lie on the north
 edge (section 2). ``scan_mode`` and ``scan_en`` are held at 1 in shift and
 at 0 in functional mode (*Kiwano-PCE specification*, section 2.2), and only
@@ -348,9 +353,9 @@ VSS    30 + 40i      25 + 40j      168
 M8 at a 5.4 um pitch carries the current to the M9 straps, and M7 takes
 it down to the lanes' M6 straps and to the top's rows (*Kiwano-PCE top
 floorplan*, sections 6 and 7). Sign-off's power analysis of the workload
-gave 327.1 mW for the engine, each lane counted with the 23.3 mW of its
-own run (signoff-top-5, signoff-lane-7). At 0.7 V this is 0.47 A on each
-rail, or 2.8 mA per point. It rests on the SRAMs' stated powers of 6 and
+gave 346.3 mW for the engine, each lane counted with the 25.56 mW of its
+own run (signoff-top-11, signoff-lane-13). At 0.7 V this is 0.49 A on each
+rail, or 2.9 mA per point. It rests on the SRAMs' stated powers of 6 and
 4 mW and is an estimate.
 
 8.2 Static drop
@@ -363,18 +368,19 @@ left of 3% is the share of the chip, from its supply to the M9 points. The
 figures are given in the following table, in percent of the 0.7 V at which
 sign-off analyses the drop.
 
-==========================  =====  =====  =====  ==============
-Part                        Share  VDD    VSS    Run
-==========================  =====  =====  =====  ==============
-Lane                        1%     0.54%  0.58%  signoff-lane-7
-Top                         2%     1.21%  1.28%  signoff-top-5
-Lane and top                3%     1.75%  1.87%
-Left to the chip                   1.25%  1.13%
-==========================  =====  =====  =====  ==============
+==========================  =====  ======  ======  ===============
+Part                        Share  VDD     VSS     Run
+==========================  =====  ======  ======  ===============
+Lane                        1%     0.586%  0.588%  signoff-lane-13
+Top                         2%     1.297%  1.440%  signoff-top-11
+Lane and top                3%     1.883%  2.027%
+Left to the chip                   1.117%  0.973%
+==========================  =====  ======  ======  ===============
 
-The sum is pessimistic, because the top's worst drops lie at the pass
-maps and not over the lanes. The top's figures rest on the SRAMs' stated
-power and are estimates.
+On VDD the top's worst drop lies at a lane (lane 2), so the sum is what
+that lane can see. On VSS it lies north of the lanes, and the top's drop
+at a lane is at most 1.22%, so the VSS sum is pessimistic. The top's
+figures rest on the SRAMs' stated power and are estimates.
 
 9. Corners and models
 =====================
@@ -400,31 +406,32 @@ Static drop   0.7 V, workload activity without cell delays,    yes, through the 
 ============  ===============================================  ===================================
 
 ``make flat-timing`` times the top with the eight lanes' own netlists and
-parasitics. In the release run it met every functional clock at SS and
-FF (``clk_core`` hold +6.1 ps at FF) and ``scan_clk`` in shift mode
-(hold +12.8 ps at SS and +6.1 ps at FF). The top's own views, which
-the chip times the engine with, rest on the lane's view and the SRAMs'
-views in the same way.
+parasitics. On the layout of signoff-top-11 it met every functional clock
+at SS and FF (``clk_core`` setup +3.0 ps at SS, hold +5.0 ps at FF) and
+``scan_clk`` in shift mode (hold +8.0 ps at SS and +5.0 ps at FF). The
+top's own views, which the chip times the engine with, rest on the lane's
+view and the SRAMs' views in the same way.
 
-DRC ran on 516 of the top's 2,576 windows, and LVS traced the metal to the
+DRC runs on 516 of the top's 2,576 windows, and LVS traced the metal to the
 cells' pins without extracting devices, because the platform has no LVS
-deck (signoff-top-5). The SRAMs are black boxes in both, and the GDS holds
+deck (signoff-top-11). The SRAMs are black boxes in both, and the GDS holds
 no layout for them.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views of each level under
-``build/handoff/release-1.1/pce_lane`` and ``build/handoff/release-1.1/pce_top``,
-from the ECO lane and the top with it (``HANDOFF_RELEASE=1.0`` writes
-those of release 1.0 under ``build/handoff/release-1.0``). Release 1.1
-keeps the lane's outline, pins and abstract but for the obstructions of
-its own wires, and the top's layout is that of release 1.0, so a chip that
-took release 1.0 takes release 1.1 by its lane views and GDS alone. The
-ECO keeps every changed lane wire near the lane's edges inside the release
-abstract's obstructions, so that the ECO abstract leaves open the gaps
-where the top has wires (``doc/flow.rst``, section 11). The views are
-listed in the following table.
+``build/handoff/release-1.2/pce_lane`` and
+``build/handoff/release-1.2/pce_top`` from the flow's own builds of the two
+levels. ``HANDOFF_RUN_LANE`` and ``HANDOFF_RUN_TOP`` name the sign-off run
+of each layout, and ``HANDOFF_RELEASE`` names the folder only.
+
+Release 1.2 is a new layout of both levels. The lane keeps the outline and
+every pin of releases 1.0 and 1.1, and the top keeps its floorplan, but the
+netlists, placement, routing and views of both levels are new, the lane's
+abstract obstructions included. A chip that took release 1.0 or 1.1
+therefore takes every view of both levels again. The views are listed in
+the following table.
 
 ================  ==========================================================
 View              Content
@@ -442,9 +449,8 @@ SPEF              extracted wires of the routed layout
 SDC               one file for each mode, ``func`` and ``shift``
 Pin order         the PHY and CA slice pin order of section 5.2
 Skew reports      clock, TX window and RX targets of each lane
-Manifest          the commit, the sign-off run that signed the layout
-                  off with its verdict, and a SHA-256 checksum of each
-                  file
+Manifest          the commit, the sign-off run named for the layout with
+                  its verdict, and a SHA-256 checksum of each file
 ================  ==========================================================
 
 11. Two engines
@@ -475,35 +481,37 @@ chip registers at its links (section 3.2), not the two copies against
 each other. In the same orientation, the copies keep one bump grid of
 40 um per rail when their origins lie a whole multiple of 40 um apart in x
 and in y, for example 1,120 um apart side by side. The chip then has 136
-chains of at most 2,026 flops, and the two engines draw an estimated
-654.2 mW.
+chains of at most 2,140 flops, and the two engines draw an estimated
+692.7 mW.
 
 12. Open items
 ==============
 
-``signoff/pending`` is empty: both levels end SIGNOFF PASS in the release
-run of commit 2190781 (signoff-lane-7 and signoff-top-5), and every own
-check passes. What the chip should still know is given in the following
-table.
+``signoff/pending`` is empty. Both levels end SIGNOFF PASS in the release
+run (signoff-lane-13 and signoff-top-11), and every own check passes. What
+the chip should still know is given in the following table.
 
 =================================  ==========================================  ==============================================
 Item                               Figure                                      Note
 =================================  ==========================================  ==============================================
-Top setup margin                   +1.8 ps at SS, core reset synchronizer      long reset relays at the two ends of the die;
-                                   to fail logs 0 and 7                        internal, not at a port
-Top hold margin                    +3.1 ps at SS, TX window early side at      set by the lane's launch skew; the chip's PHY
-                                   ``tx_data_5[87]``                           slice must meet the window as specified
+Top setup margin                   +5.5 ps at func SS in sign-off,             a tester link input against its 330 ps budget.
+                                   ``tl_out_ready`` to ``u_link_tx.room_q``,   Flat timing's worst is a port path against the
+                                   and +3.0 ps at SS in flat timing, lane 0's  300 ps output budget.
+                                   ``phy_vref[3]`` to the port
+                                   ``phy_vref_0[3]``
+Top hold margin                    +0.85 ps at func SS in sign-off, TX window  set by the lane's launch skew. The chip's PHY
+                                   early side at ``tx_data_5[19]``, and        slice must meet the window as specified.
+                                   +5.0 ps at FF in flat timing
+                                   (``clk_core``, broadcast registers)
+Lane margins                       setup +15.1 ps at func SS, TX window at     sign-off's timing (signoff-lane-13)
+                                   ``tx_data[242]``, and hold +4.6 ps at FF
+                                   in shift mode, TX FIFO to launch register
+Lane utilization                   65.7% of the 11,704 um2 core without fill   the outline of the frozen RTL is kept, because
+                                   (lane skew report of signoff-lane-13, band  the die-area goal of 12,181 um2 is locked and
+                                   55 to 66%), 3.7 points over the 62% target  the lane's pins and the top's floorplan stay
+                                                                               as they are
 SRAM models                        typical-only views with a 10% derate        every path, power and drop figure that
                                                                                touches an SRAM is an estimate (section 9)
 DRC coverage                       516 of 2,576 top windows, 36 of 130 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
-Release 1.1 lane output arcs       clock-to-output of ``up_data`` up to 4.6    the top meets timing with the ECO lane's views
-                                   ps and of ``stop_fail`` up to 2.4 ps off    at its release margin (+1.8 ps setup at func
-                                   release 1.0's (slow views, ``make           SS); a chip that retimed the lane's outputs
-                                   eco-arcs``)                                 must take the 1.1 views; runs/eco1.rst,
-                                                                               section 7
-``tx_room`` at power-up            release 1.0: high at some power-up states   fixed in release 1.1 (``room`` held low by
-                                   while the TX reset is low and ``clk_wd``    the core's view of the TX reset); release
-                                   has not run (7 of 140 random starts of the  1.1 passes the run at 200 of 200 random
-                                   lane's gate-level late_clocks run)          starts; runs/eco1.rst, section 4
 =================================  ==========================================  ==============================================

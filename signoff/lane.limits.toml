@@ -49,5 +49,10 @@ figure = "bench_rx_words_per_kcycle"   # FIGURE rx_words_per_kcycle: words compa
 min = 1000
 
 [[goal]]
-figure = "die_area_um2"                # 127.44 x 95.58 um outline: the frozen RTL's cells at 62% utilization
-max = 12181
+figure = "die_area_um2"                # outline: release 1.2's routed cells (7,639 um2) at 62% need a core of 12,321 um2, about 130.7 x 98.0 um with its inset; room for 2% more cells
+max = 13100
+
+[[goal]]
+figure = "utilization_pct"             # lane utilization 62%: routed cells, taps included, over the core
+value = "100 * cell_area_um2 / core_area_um2"
+max = 62

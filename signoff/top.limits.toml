@@ -64,5 +64,5 @@ figure = "bench_max_stop_cycles"       # FIGURE stop_cycles: core cycles from a 
 max = 7
 
 [[goal]]
-figure = "die_area_um2"                # 1,116 x 230 um die: the lane row with its channels, SRAMs and top logic above
-max = 256680
+figure = "die_area_um2"                # the row of lanes at their die-area goal with 12 um channels, SRAMs and top logic above: about 1,154 x 234 um
+max = 270000

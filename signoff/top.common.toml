@@ -123,8 +123,8 @@ to_ns    = "traffic_end_ns"
 
 # ---------------------------------------------------------------- supply feed points
 # Bumps on a 40 um grid per rail, offset by 20 um between VDD and VSS, as
-# the floorplan document derives: VDD at x = 10 + 40i, y = 5 + 40j and VSS
-# at x = 30 + 40i, y = 25 + 40j um, for i = 0 to 27 and j = 0 to 5, over
-# the die of 1,116 by 230 um.
-sources.VDD = [["M9", 10.0, 5.0], ["M9", 10.0, 45.0], ["M9", 10.0, 85.0], ["M9", 10.0, 125.0], ["M9", 10.0, 165.0], ["M9", 10.0, 205.0], ["M9", 50.0, 5.0], ["M9", 50.0, 45.0], ["M9", 50.0, 85.0], ["M9", 50.0, 125.0], ["M9", 50.0, 165.0], ["M9", 50.0, 205.0], ["M9", 90.0, 5.0], ["M9", 90.0, 45.0], ["M9", 90.0, 85.0], ["M9", 90.0, 125.0], ["M9", 90.0, 165.0], ["M9", 90.0, 205.0], ["M9", 130.0, 5.0], ["M9", 130.0, 45.0], ["M9", 130.0, 85.0], ["M9", 130.0, 125.0], ["M9", 130.0, 165.0], ["M9", 130.0, 205.0], ["M9", 170.0, 5.0], ["M9", 170.0, 45.0], ["M9", 170.0, 85.0], ["M9", 170.0, 125.0], ["M9", 170.0, 165.0], ["M9", 170.0, 205.0], ["M9", 210.0, 5.0], ["M9", 210.0, 45.0], ["M9", 210.0, 85.0], ["M9", 210.0, 125.0], ["M9", 210.0, 165.0], ["M9", 210.0, 205.0], ["M9", 250.0, 5.0], ["M9", 250.0, 45.0], ["M9", 250.0, 85.0], ["M9", 250.0, 125.0], ["M9", 250.0, 165.0], ["M9", 250.0, 205.0], ["M9", 290.0, 5.0], ["M9", 290.0, 45.0], ["M9", 290.0, 85.0], ["M9", 290.0, 125.0], ["M9", 290.0, 165.0], ["M9", 290.0, 205.0], ["M9", 330.0, 5.0], ["M9", 330.0, 45.0], ["M9", 330.0, 85.0], ["M9", 330.0, 125.0], ["M9", 330.0, 165.0], ["M9", 330.0, 205.0], ["M9", 370.0, 5.0], ["M9", 370.0, 45.0], ["M9", 370.0, 85.0], ["M9", 370.0, 125.0], ["M9", 370.0, 165.0], ["M9", 370.0, 205.0], ["M9", 410.0, 5.0], ["M9", 410.0, 45.0], ["M9", 410.0, 85.0], ["M9", 410.0, 125.0], ["M9", 410.0, 165.0], ["M9", 410.0, 205.0], ["M9", 450.0, 5.0], ["M9", 450.0, 45.0], ["M9", 450.0, 85.0], ["M9", 450.0, 125.0], ["M9", 450.0, 165.0], ["M9", 450.0, 205.0], ["M9", 490.0, 5.0], ["M9", 490.0, 45.0], ["M9", 490.0, 85.0], ["M9", 490.0, 125.0], ["M9", 490.0, 165.0], ["M9", 490.0, 205.0], ["M9", 530.0, 5.0], ["M9", 530.0, 45.0], ["M9", 530.0, 85.0], ["M9", 530.0, 125.0], ["M9", 530.0, 165.0], ["M9", 530.0, 205.0], ["M9", 570.0, 5.0], ["M9", 570.0, 45.0], ["M9", 570.0, 85.0], ["M9", 570.0, 125.0], ["M9", 570.0, 165.0], ["M9", 570.0, 205.0], ["M9", 610.0, 5.0], ["M9", 610.0, 45.0], ["M9", 610.0, 85.0], ["M9", 610.0, 125.0], ["M9", 610.0, 165.0], ["M9", 610.0, 205.0], ["M9", 650.0, 5.0], ["M9", 650.0, 45.0], ["M9", 650.0, 85.0], ["M9", 650.0, 125.0], ["M9", 650.0, 165.0], ["M9", 650.0, 205.0], ["M9", 690.0, 5.0], ["M9", 690.0, 45.0], ["M9", 690.0, 85.0], ["M9", 690.0, 125.0], ["M9", 690.0, 165.0], ["M9", 690.0, 205.0], ["M9", 730.0, 5.0], ["M9", 730.0, 45.0], ["M9", 730.0, 85.0], ["M9", 730.0, 125.0], ["M9", 730.0, 165.0], ["M9", 730.0, 205.0], ["M9", 770.0, 5.0], ["M9", 770.0, 45.0], ["M9", 770.0, 85.0], ["M9", 770.0, 125.0], ["M9", 770.0, 165.0], ["M9", 770.0, 205.0], ["M9", 810.0, 5.0], ["M9", 810.0, 45.0], ["M9", 810.0, 85.0], ["M9", 810.0, 125.0], ["M9", 810.0, 165.0], ["M9", 810.0, 205.0], ["M9", 850.0, 5.0], ["M9", 850.0, 45.0], ["M9", 850.0, 85.0], ["M9", 850.0, 125.0], ["M9", 850.0, 165.0], ["M9", 850.0, 205.0], ["M9", 890.0, 5.0], ["M9", 890.0, 45.0], ["M9", 890.0, 85.0], ["M9", 890.0, 125.0], ["M9", 890.0, 165.0], ["M9", 890.0, 205.0], ["M9", 930.0, 5.0], ["M9", 930.0, 45.0], ["M9", 930.0, 85.0], ["M9", 930.0, 125.0], ["M9", 930.0, 165.0], ["M9", 930.0, 205.0], ["M9", 970.0, 5.0], ["M9", 970.0, 45.0], ["M9", 970.0, 85.0], ["M9", 970.0, 125.0], ["M9", 970.0, 165.0], ["M9", 970.0, 205.0], ["M9", 1010.0, 5.0], ["M9", 1010.0, 45.0], ["M9", 1010.0, 85.0], ["M9", 1010.0, 125.0], ["M9", 1010.0, 165.0], ["M9", 1010.0, 205.0], ["M9", 1050.0, 5.0], ["M9", 1050.0, 45.0], ["M9", 1050.0, 85.0], ["M9", 1050.0, 125.0], ["M9", 1050.0, 165.0], ["M9", 1050.0, 205.0], ["M9", 1090.0, 5.0], ["M9", 1090.0, 45.0], ["M9", 1090.0, 85.0], ["M9", 1090.0, 125.0], ["M9", 1090.0, 165.0], ["M9", 1090.0, 205.0]]
+# the floorplan document derives: VDD at x = 10 + 40i, y = 5 + 40j for
+# i = 0 to 28, and VSS at x = 30 + 40i, y = 25 + 40j um for i = 0 to 27,
+# with j = 0 to 5, over the die of 1,150 by 230 um.
+sources.VDD = [["M9", 10.0, 5.0], ["M9", 10.0, 45.0], ["M9", 10.0, 85.0], ["M9", 10.0, 125.0], ["M9", 10.0, 165.0], ["M9", 10.0, 205.0], ["M9", 50.0, 5.0], ["M9", 50.0, 45.0], ["M9", 50.0, 85.0], ["M9", 50.0, 125.0], ["M9", 50.0, 165.0], ["M9", 50.0, 205.0], ["M9", 90.0, 5.0], ["M9", 90.0, 45.0], ["M9", 90.0, 85.0], ["M9", 90.0, 125.0], ["M9", 90.0, 165.0], ["M9", 90.0, 205.0], ["M9", 130.0, 5.0], ["M9", 130.0, 45.0], ["M9", 130.0, 85.0], ["M9", 130.0, 125.0], ["M9", 130.0, 165.0], ["M9", 130.0, 205.0], ["M9", 170.0, 5.0], ["M9", 170.0, 45.0], ["M9", 170.0, 85.0], ["M9", 170.0, 125.0], ["M9", 170.0, 165.0], ["M9", 170.0, 205.0], ["M9", 210.0, 5.0], ["M9", 210.0, 45.0], ["M9", 210.0, 85.0], ["M9", 210.0, 125.0], ["M9", 210.0, 165.0], ["M9", 210.0, 205.0], ["M9", 250.0, 5.0], ["M9", 250.0, 45.0], ["M9", 250.0, 85.0], ["M9", 250.0, 125.0], ["M9", 250.0, 165.0], ["M9", 250.0, 205.0], ["M9", 290.0, 5.0], ["M9", 290.0, 45.0], ["M9", 290.0, 85.0], ["M9", 290.0, 125.0], ["M9", 290.0, 165.0], ["M9", 290.0, 205.0], ["M9", 330.0, 5.0], ["M9", 330.0, 45.0], ["M9", 330.0, 85.0], ["M9", 330.0, 125.0], ["M9", 330.0, 165.0], ["M9", 330.0, 205.0], ["M9", 370.0, 5.0], ["M9", 370.0, 45.0], ["M9", 370.0, 85.0], ["M9", 370.0, 125.0], ["M9", 370.0, 165.0], ["M9", 370.0, 205.0], ["M9", 410.0, 5.0], ["M9", 410.0, 45.0], ["M9", 410.0, 85.0], ["M9", 410.0, 125.0], ["M9", 410.0, 165.0], ["M9", 410.0, 205.0], ["M9", 450.0, 5.0], ["M9", 450.0, 45.0], ["M9", 450.0, 85.0], ["M9", 450.0, 125.0], ["M9", 450.0, 165.0], ["M9", 450.0, 205.0], ["M9", 490.0, 5.0], ["M9", 490.0, 45.0], ["M9", 490.0, 85.0], ["M9", 490.0, 125.0], ["M9", 490.0, 165.0], ["M9", 490.0, 205.0], ["M9", 530.0, 5.0], ["M9", 530.0, 45.0], ["M9", 530.0, 85.0], ["M9", 530.0, 125.0], ["M9", 530.0, 165.0], ["M9", 530.0, 205.0], ["M9", 570.0, 5.0], ["M9", 570.0, 45.0], ["M9", 570.0, 85.0], ["M9", 570.0, 125.0], ["M9", 570.0, 165.0], ["M9", 570.0, 205.0], ["M9", 610.0, 5.0], ["M9", 610.0, 45.0], ["M9", 610.0, 85.0], ["M9", 610.0, 125.0], ["M9", 610.0, 165.0], ["M9", 610.0, 205.0], ["M9", 650.0, 5.0], ["M9", 650.0, 45.0], ["M9", 650.0, 85.0], ["M9", 650.0, 125.0], ["M9", 650.0, 165.0], ["M9", 650.0, 205.0], ["M9", 690.0, 5.0], ["M9", 690.0, 45.0], ["M9", 690.0, 85.0], ["M9", 690.0, 125.0], ["M9", 690.0, 165.0], ["M9", 690.0, 205.0], ["M9", 730.0, 5.0], ["M9", 730.0, 45.0], ["M9", 730.0, 85.0], ["M9", 730.0, 125.0], ["M9", 730.0, 165.0], ["M9", 730.0, 205.0], ["M9", 770.0, 5.0], ["M9", 770.0, 45.0], ["M9", 770.0, 85.0], ["M9", 770.0, 125.0], ["M9", 770.0, 165.0], ["M9", 770.0, 205.0], ["M9", 810.0, 5.0], ["M9", 810.0, 45.0], ["M9", 810.0, 85.0], ["M9", 810.0, 125.0], ["M9", 810.0, 165.0], ["M9", 810.0, 205.0], ["M9", 850.0, 5.0], ["M9", 850.0, 45.0], ["M9", 850.0, 85.0], ["M9", 850.0, 125.0], ["M9", 850.0, 165.0], ["M9", 850.0, 205.0], ["M9", 890.0, 5.0], ["M9", 890.0, 45.0], ["M9", 890.0, 85.0], ["M9", 890.0, 125.0], ["M9", 890.0, 165.0], ["M9", 890.0, 205.0], ["M9", 930.0, 5.0], ["M9", 930.0, 45.0], ["M9", 930.0, 85.0], ["M9", 930.0, 125.0], ["M9", 930.0, 165.0], ["M9", 930.0, 205.0], ["M9", 970.0, 5.0], ["M9", 970.0, 45.0], ["M9", 970.0, 85.0], ["M9", 970.0, 125.0], ["M9", 970.0, 165.0], ["M9", 970.0, 205.0], ["M9", 1010.0, 5.0], ["M9", 1010.0, 45.0], ["M9", 1010.0, 85.0], ["M9", 1010.0, 125.0], ["M9", 1010.0, 165.0], ["M9", 1010.0, 205.0], ["M9", 1050.0, 5.0], ["M9", 1050.0, 45.0], ["M9", 1050.0, 85.0], ["M9", 1050.0, 125.0], ["M9", 1050.0, 165.0], ["M9", 1050.0, 205.0], ["M9", 1090.0, 5.0], ["M9", 1090.0, 45.0], ["M9", 1090.0, 85.0], ["M9", 1090.0, 125.0], ["M9", 1090.0, 165.0], ["M9", 1090.0, 205.0], ["M9", 1130.0, 5.0], ["M9", 1130.0, 45.0], ["M9", 1130.0, 85.0], ["M9", 1130.0, 125.0], ["M9", 1130.0, 165.0], ["M9", 1130.0, 205.0]]
 sources.VSS = [["M9", 30.0, 25.0], ["M9", 30.0, 65.0], ["M9", 30.0, 105.0], ["M9", 30.0, 145.0], ["M9", 30.0, 185.0], ["M9", 30.0, 225.0], ["M9", 70.0, 25.0], ["M9", 70.0, 65.0], ["M9", 70.0, 105.0], ["M9", 70.0, 145.0], ["M9", 70.0, 185.0], ["M9", 70.0, 225.0], ["M9", 110.0, 25.0], ["M9", 110.0, 65.0], ["M9", 110.0, 105.0], ["M9", 110.0, 145.0], ["M9", 110.0, 185.0], ["M9", 110.0, 225.0], ["M9", 150.0, 25.0], ["M9", 150.0, 65.0], ["M9", 150.0, 105.0], ["M9", 150.0, 145.0], ["M9", 150.0, 185.0], ["M9", 150.0, 225.0], ["M9", 190.0, 25.0], ["M9", 190.0, 65.0], ["M9", 190.0, 105.0], ["M9", 190.0, 145.0], ["M9", 190.0, 185.0], ["M9", 190.0, 225.0], ["M9", 230.0, 25.0], ["M9", 230.0, 65.0], ["M9", 230.0, 105.0], ["M9", 230.0, 145.0], ["M9", 230.0, 185.0], ["M9", 230.0, 225.0], ["M9", 270.0, 25.0], ["M9", 270.0, 65.0], ["M9", 270.0, 105.0], ["M9", 270.0, 145.0], ["M9", 270.0, 185.0], ["M9", 270.0, 225.0], ["M9", 310.0, 25.0], ["M9", 310.0, 65.0], ["M9", 310.0, 105.0], ["M9", 310.0, 145.0], ["M9", 310.0, 185.0], ["M9", 310.0, 225.0], ["M9", 350.0, 25.0], ["M9", 350.0, 65.0], ["M9", 350.0, 105.0], ["M9", 350.0, 145.0], ["M9", 350.0, 185.0], ["M9", 350.0, 225.0], ["M9", 390.0, 25.0], ["M9", 390.0, 65.0], ["M9", 390.0, 105.0], ["M9", 390.0, 145.0], ["M9", 390.0, 185.0], ["M9", 390.0, 225.0], ["M9", 430.0, 25.0], ["M9", 430.0, 65.0], ["M9", 430.0, 105.0], ["M9", 430.0, 145.0], ["M9", 430.0, 185.0], ["M9", 430.0, 225.0], ["M9", 470.0, 25.0], ["M9", 470.0, 65.0], ["M9", 470.0, 105.0], ["M9", 470.0, 145.0], ["M9", 470.0, 185.0], ["M9", 470.0, 225.0], ["M9", 510.0, 25.0], ["M9", 510.0, 65.0], ["M9", 510.0, 105.0], ["M9", 510.0, 145.0], ["M9", 510.0, 185.0], ["M9", 510.0, 225.0], ["M9", 550.0, 25.0], ["M9", 550.0, 65.0], ["M9", 550.0, 105.0], ["M9", 550.0, 145.0], ["M9", 550.0, 185.0], ["M9", 550.0, 225.0], ["M9", 590.0, 25.0], ["M9", 590.0, 65.0], ["M9", 590.0, 105.0], ["M9", 590.0, 145.0], ["M9", 590.0, 185.0], ["M9", 590.0, 225.0], ["M9", 630.0, 25.0], ["M9", 630.0, 65.0], ["M9", 630.0, 105.0], ["M9", 630.0, 145.0], ["M9", 630.0, 185.0], ["M9", 630.0, 225.0], ["M9", 670.0, 25.0], ["M9", 670.0, 65.0], ["M9", 670.0, 105.0], ["M9", 670.0, 145.0], ["M9", 670.0, 185.0], ["M9", 670.0, 225.0], ["M9", 710.0, 25.0], ["M9", 710.0, 65.0], ["M9", 710.0, 105.0], ["M9", 710.0, 145.0], ["M9", 710.0, 185.0], ["M9", 710.0, 225.0], ["M9", 750.0, 25.0], ["M9", 750.0, 65.0], ["M9", 750.0, 105.0], ["M9", 750.0, 145.0], ["M9", 750.0, 185.0], ["M9", 750.0, 225.0], ["M9", 790.0, 25.0], ["M9", 790.0, 65.0], ["M9", 790.0, 105.0], ["M9", 790.0, 145.0], ["M9", 790.0, 185.0], ["M9", 790.0, 225.0], ["M9", 830.0, 25.0], ["M9", 830.0, 65.0], ["M9", 830.0, 105.0], ["M9", 830.0, 145.0], ["M9", 830.0, 185.0], ["M9", 830.0, 225.0], ["M9", 870.0, 25.0], ["M9", 870.0, 65.0], ["M9", 870.0, 105.0], ["M9", 870.0, 145.0], ["M9", 870.0, 185.0], ["M9", 870.0, 225.0], ["M9", 910.0, 25.0], ["M9", 910.0, 65.0], ["M9", 910.0, 105.0], ["M9", 910.0, 145.0], ["M9", 910.0, 185.0], ["M9", 910.0, 225.0], ["M9", 950.0, 25.0], ["M9", 950.0, 65.0], ["M9", 950.0, 105.0], ["M9", 950.0, 145.0], ["M9", 950.0, 185.0], ["M9", 950.0, 225.0], ["M9", 990.0, 25.0], ["M9", 990.0, 65.0], ["M9", 990.0, 105.0], ["M9", 990.0, 145.0], ["M9", 990.0, 185.0], ["M9", 990.0, 225.0], ["M9", 1030.0, 25.0], ["M9", 1030.0, 65.0], ["M9", 1030.0, 105.0], ["M9", 1030.0, 145.0], ["M9", 1030.0, 185.0], ["M9", 1030.0, 225.0], ["M9", 1070.0, 25.0], ["M9", 1070.0, 65.0], ["M9", 1070.0, 105.0], ["M9", 1070.0, 145.0], ["M9", 1070.0, 185.0], ["M9", 1070.0, 225.0], ["M9", 1110.0, 25.0], ["M9", 1110.0, 65.0], ["M9", 1110.0, 105.0], ["M9", 1110.0, 145.0], ["M9", 1110.0, 185.0], ["M9", 1110.0, 225.0]]

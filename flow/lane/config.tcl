@@ -3,13 +3,14 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- outline
-# The outline is 4:3 with the wide side to the PHY. It is fixed from the
-# measured area at RTL freeze: the 7,241 um2 of cells of signoff-lane-3
-# fill 61.9% of this outline's core of 125.28 by 93.42 um, against the
-# specification's 62%. The width is a whole number of the top's
+# The outline is 4:3 with the wide side to the PHY. It is sized from the
+# routed cells of the mended RTL: the 7,639 um2 of signoff-lane-13, taps
+# included and fill left out, fill 60.8% of this outline's core of 129.6
+# by 96.93 um, against the specification's 62%, which leaves 2% of cell
+# area for what repair adds. The width is a whole number of the top's
 # 0.432 um macro grid, the height of rows (0.27 um).
-set die_width        127.44
-set die_height       95.58
+set die_width        131.76
+set die_height       99.09
 set core_margin      1.08
 set target_util      62
 

@@ -2,8 +2,8 @@
 # targets.tcl  Lane floorplan and scan targets for the check
 # ============================================================================
 
-# Utilization after placement, against the 62% target
-set target_util_range {55 66}
+# Utilization after placement: at most the 62% target
+set target_util_range {55 62}
 
 set top_routing_layer M6
 set keepouts [list M6 [expr {1.0 / 3.0}]]

@@ -502,20 +502,25 @@ token is broadcast at once, and its WRITE command follows no earlier than
 READs are taken as fast as ``ca_ready`` allows, one in every PHY slot when the
 CA slice is ready in each. WRITEs are slower, because write tokens run at
 most eight ahead of the WRITEs taken (section 4.8) and wait for ``tx_room``.
-From ``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate, eight
-WRITEs per ``WRITE_LEAD`` + 5 cycles. Below 14, ``tx_room`` also holds write
-tokens back, by an amount that depends on the phase of each lane's ``clk_wd``
-against ``clk_core``. The following table gives the sustained WRITE rate
-measured in simulation at the ports with ``ca_ready`` in every PHY slot and
-all eight lanes enabled, over several sets of ``clk_wd`` phases.
+From ``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate: a group
+of eight WRITEs takes ``WRITE_LEAD`` + 5 cycles at best, and one cycle more
+when its first WRITE, freed by the lead, waits for the next ``ca_ready``.
+Below 14, ``tx_room`` also holds write tokens back, by an amount that depends
+on the phase of each lane's ``clk_wd`` against ``clk_core``. The table gives
+the sustained WRITE rate with ``ca_ready`` in every PHY slot and all eight
+lanes enabled. The rows for ``WRITE_LEAD`` 0 and 4 were measured in
+simulation at the ports over several sets of ``clk_wd`` phases. The rows for
+16 and 63 follow from the rule above, between eight WRITEs per
+``WRITE_LEAD`` + 6 and per ``WRITE_LEAD`` + 5 cycles of 0.7407 ns, and hold
+for every phase of ``ca_ready`` within its slot.
 
 ==============  ==========================================
 WRITE_LEAD      WRITEs per 1,000 PHY slots
 ==============  ==========================================
 0               702 to 720
 4               648 to 672
-16              515 to 518
-63              159 to 160
+16              491 to 514
+63              156 to 159
 ==============  ==========================================
 
 When a read token and a write token are due on ``bc_*`` in one cycle, the read
@@ -648,12 +653,12 @@ The following rules complete sections 4.2 to 4.7.
 5. Integration contract
 =======================
 
-* ``rx_clk`` and ``clk_wd`` run at 1.0 GHz. The design was verified with
-  both at exactly 1.000 ns, at random phases against ``clk_core`` (0.7407 ns)
-  and each other, and timed at 1,000 ps. Other frequencies are outside this
-  contract. The margin of ``tx_room`` relies on the TX FIFO draining one word
-  per nanosecond, so a slower ``clk_wd`` can fill the FIFO and drop write
-  tokens.
+* ``rx_clk`` and ``clk_wd`` run at 1.0 GHz within 0.2%: each ``rx_clk`` at its
+  own period between 998 and 1,002 ps, and the eight ``clk_wd`` at one common
+  period in that range, at any phase against ``clk_core`` (0.7407 ns) and each
+  other. The design is timed at 1,000 ps. The margin of ``tx_room`` relies on
+  the TX FIFO draining one word per nanosecond, so a slower ``clk_wd`` can
+  fill the FIFO and drop write tokens.
 * The PHY keeps ``rx_clk`` and ``clk_wd`` running for at least 8 cycles while
   their resets are low, and without a break after them.
 * The PHY slice holds each word launched with ``tx_valid`` until the write

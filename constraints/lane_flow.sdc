@@ -40,6 +40,16 @@ set wd_chain_clock [at_mean_arrival clk_wd]
 set_output_delay {*}$wd_chain_clock -max 300 -add_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$wd_chain_clock -min 0   -add_delay [get_ports {scan_out[7]}]
 
+# ---------------------------------------------------------------- PHY codes
+# The top drives phy_dly and phy_vref to its ports through one buffer each
+# and times them from the mean clk_core arrival of its own registers, which
+# is up to 96 ps ahead of a lane's registers (lane 0 in the flat timing of
+# run top-019, where phy_dly_0[4] missed setup by 1.4 ps). The flow
+# therefore repairs these outputs to a budget 100 ps tighter than the
+# 300 ps that sign-off times, so that the lane's views give the top that
+# margin. Sign-off's constraints keep the 300 ps.
+set_output_delay {*}$core_clock -max 400 $phy_ctrl
+
 # ---------------------------------------------------------------- before the tree
 # Until the tree is built, the rx_clk registers take the planned insertion
 # of 300 ps at their pins, so that RX capture is placed for the eye centre

@@ -21,7 +21,7 @@ set tx_strip_insertion 130
 set core_insertion     250
 set core_skew          60
 set gray_spread        500
-set util_range         {55 66}
+set util_range         {55 62}
 set slvt_share         35
 
 # ---------------------------------------------------------------- design

@@ -15,22 +15,23 @@ ASAP7 libraries.
 
 The following table gives the files.
 
-==============================  ===========================================
-File                            Use
-==============================  ===========================================
-``constraints/lane_common.sdc`` clocks, derates, drivers, loads, port
-                                budgets and crossing bounds
-``constraints/lane_func.sdc``   mode ``func``: ``scan_mode``, ``scan_en``,
-                                ``scan_clk`` and ``scan_in`` held at 0
-``constraints/lane_shift.sdc``  mode ``shift``: ``scan_mode`` and
-                                ``scan_en`` held at 1, ``scan_clk`` alone
-``constraints/lane_flow.sdc``   the flow: ``scan_mode`` and ``scan_en``
-                                free, ``scan_clk`` physically exclusive
-                                with the functional clocks
-==============================  ===========================================
+===============================  ===========================================
+File                             Use
+===============================  ===========================================
+``constraints/lane_common.sdc``  clocks, derates, drivers, loads, port
+                                 budgets and crossing bounds
+``constraints/lane_func.sdc``    mode ``func``: ``scan_mode``, ``scan_en``,
+                                 ``scan_clk`` and ``scan_in`` held at 0
+``constraints/lane_shift.sdc``   mode ``shift``: ``scan_mode`` and
+                                 ``scan_en`` held at 1, ``scan_clk`` alone
+``constraints/lane_flow.sdc``    the flow: ``scan_mode`` and ``scan_en``
+                                 free, ``scan_clk`` physically exclusive
+                                 with the functional clocks
+===============================  ===========================================
 
 The flow leaves the scan enable free so that shift paths get hold repair
-together with the functional paths. Before the clock tree it gives the
+together with the functional paths, and repairs ``phy_dly`` and
+``phy_vref`` to a tighter budget (section 3). Before the clock tree it gives the
 ``rx_clk`` registers their planned insertion of 300 ps at their clock
 pins, so that RX capture is placed for the centre of the eye.
 
@@ -97,6 +98,11 @@ that the PHY needs.
 
 ``phy_dly`` and ``phy_vref`` change only between sweep points. They are
 timed as ``clk_core`` outputs with the budget of the top-facing outputs.
+The flow repairs them to a budget of 400 ps in place of 300 ps. The top
+drives them to its ports through one buffer each and times them from the
+mean ``clk_core`` arrival of its own registers, which is about 96 ps ahead
+of a lane's registers, so the lane gives the top that margin. Sign-off
+times the 300 ps of the table in section 4.
 
 4. Top interface budgets
 ========================
@@ -121,15 +127,15 @@ pin.
 
 The following table gives the budgets.
 
-=====================================  =========  ========  ========
-Ports                                  Direction  Max (ps)  Min (ps)
-=====================================  =========  ========  ========
-``bc_valid``, ``bc_kind``, ``bc_data``  input      540       40
-``lane_id``                            input      540       40
-``up_valid``, ``up_kind``, ``up_data``  output     300       0
-``stop_fail``, ``tx_room``             output     300       0
-``phy_dly``, ``phy_vref``              output     300       0
-=====================================  =========  ========  ========
+=======================================  =========  ========  ========
+Ports                                    Direction  Max (ps)  Min (ps)
+=======================================  =========  ========  ========
+``bc_valid``, ``bc_kind``, ``bc_data``   input      540       40
+``lane_id``                              input      540       40
+``up_valid``, ``up_kind``, ``up_data``   output     300       0
+``stop_fail``, ``tx_room``               output     300       0
+``phy_dly``, ``phy_vref``                output     300       0
+=======================================  =========  ========  ========
 
 The minimum input delay of 40 ps is the top register's fastest
 clock-to-output with one buffer, which keeps hold at the lane's input

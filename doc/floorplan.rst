@@ -38,20 +38,20 @@ abstract moves the row, the SRAMs above it and the PHY ports with its pins.
 Figures that rest on the lane's abstract or on the SRAMs' typical-only views
 are estimates.
 
-The regions of the die for the lane outline of 127.44 by 95.58 um are given
+The regions of the die for the lane outline of 131.76 by 99.09 um are given
 in the following table (x and y in um, lower left corner).
 
 ===========================  =========  =========  =========  =========
 Region                        x          y          Width      Height
 ===========================  =========  =========  =========  =========
-Die                           0          0          1116.000   230.000
-Core                          1.080      1.080      1113.840   227.840
-PHY port buffer strip         1.080      1.080      1113.840   1.620
-Lane row                      7.344      3.780      1101.168   95.580
-Relay band above the lanes    1.080      99.360     1113.840   12.960
-Fail-log row                  see 3      112.320               42.000
-Centre SRAM block             467.424    125.280    180.016    84.000
-Link band                     1.080      209.280    1113.840   19.640
+Die                           0          0          1150.000   230.000
+Core                          1.080      1.080      1147.824   227.610
+PHY port buffer strip         1.080      1.080      1147.824   1.620
+Lane row                      6.912      3.780      1135.728   99.090
+Relay band above the lanes    1.080      102.870    1147.824   13.770
+Fail-log row                  see 3      116.640               42.000
+Centre SRAM block             484.272    125.280    180.016    84.000
+Link band                     1.080      209.280    1147.824   19.410
 ===========================  =========  =========  =========  =========
 
 2. Sizes
@@ -60,10 +60,10 @@ Link band                     1.080      209.280    1113.840   19.640
 The width is set by the lane row. The channel between two lanes may be at
 most 12 um. Macro origins are kept on a 0.432 um grid, which is a whole
 number of placement sites (0.054 um) and of M3 and M5 tracks (0.036 and
-0.048 um), so the lane pins fall on the top's tracks. For a lane 127.44 um
-wide the lane pitch is 139.104 um (322 grid steps) and each channel is
-11.664 um. Eight lanes and seven channels take 1,101.2 um, and the die adds
-7 um at each end, which gives 1,116 um.
+0.048 um), so the lane pins fall on the top's tracks. For a lane 131.76 um
+wide the lane pitch is 143.424 um (332 grid steps) and each channel is
+11.664 um. Eight lanes and seven channels take 1,135.7 um, and the die adds
+7 um at each end, rounded up to a whole um, which gives 1,150 um.
 
 The height is set by the macros stacked above a lane, as given in the
 following table.
@@ -74,17 +74,17 @@ Item                                            Height (um)
 Core margin, south                              1.08
 PHY port buffer strip (six rows)                1.62
 Row halo below the lanes                        1.08
-Lane                                            95.58
-Relay band (stop relays, ``up_*`` registers)    12.96
-Logic below the centre SRAMs                    12.96
+Lane                                            99.09
+Relay band (stop relays, ``up_*`` registers)    13.77
+Logic below the centre SRAMs                    8.64
 Vector SRAM                                     84.00
-Link band (tester link, port buffers)           19.64
-Core margin, north                              1.08
+Link band (tester link, port buffers)           19.41
+Core margin, north (the core ends on a row)     1.31
 Total                                           230.00
 =============================================  ============
 
 The SRAM rows are placed on a 2.16 um grid (section 3), which widens the
-relay band to 12.96 um and the link band to 19.64 um. The die is 230 um high so that each rail gets six staggered rows of bumps on
+relay band to 13.77 um. The die is 230 um high so that each rail gets six staggered rows of bumps on
 the 40 um grid of section 7. The top's own logic of about 30,000 instances
 takes a few percent of the strip, so the strip is far from full.
 
@@ -106,13 +106,13 @@ table.
 ================================  ===============  ===========  ======================  ==========
 Instance                          Cell             Orientation  Origin (um)             Pins face
 ================================  ===============  ===========  ======================  ==========
-``u_laneN``                       ``pce_lane``     N            7.344 + 139.104N, 3.78  south
-``u_vector_mem.g_ram[0]``         fakeram_256x128  FN           467.424, 125.280        east
-``u_vector_mem.g_ram[1]``         fakeram_256x128  N            508.032, 125.280        west
-``u_pass_map.g_map[0]``           fakeram_256x64   FN           528.768, 168.480        east
-``u_pass_map.g_map[1]``           fakeram_256x64   N            569.376, 168.480        west
-``u_vector_mem.g_ram[2]``         fakeram_256x128  FN           590.112, 125.280        east
-``u_vector_mem.g_ram[3]``         fakeram_256x128  N            630.720, 125.280        west
+``u_laneN``                       ``pce_lane``     N            6.912 + 143.424N, 3.78  south
+``u_vector_mem.g_ram[0]``         fakeram_256x128  FN           484.272, 125.280        east
+``u_vector_mem.g_ram[1]``         fakeram_256x128  N            524.880, 125.280        west
+``u_pass_map.g_map[0]``           fakeram_256x64   FN           545.616, 168.480        east
+``u_pass_map.g_map[1]``           fakeram_256x64   N            586.224, 168.480        west
+``u_vector_mem.g_ram[2]``         fakeram_256x128  FN           606.960, 125.280        east
+``u_vector_mem.g_ram[3]``         fakeram_256x128  N            647.568, 125.280        west
 ``g_fail_log[0]`` to ``[2]``      fakeram_256x64   FN           centred on the lane     east
 ``g_fail_log[3]``                 fakeram_256x64   FN           west end of lane 3      east
 ``g_fail_log[4]``                 fakeram_256x64   N            east end of lane 4      west
@@ -120,7 +120,7 @@ Instance                          Cell             Orientation  Origin (um)     
 ================================  ===============  ===========  ======================  ==========
 
 A lane's PHY pins face south and its top-facing pins north. The fail logs
-sit at y = 112.32 um. Every SRAM origin lies on a 2.16 um grid in y, a whole
+sit at y = 116.64 um. Every SRAM origin lies on a 2.16 um grid in y, a whole
 number of rows (0.27 um) and of M4 tracks (0.048 um), so that each M4 pin
 of the fakeram lies on a track. Off that grid the router found no access
 to 1,346 SRAM pins. The two vector sets face each other in pairs on either
@@ -141,11 +141,11 @@ Ports                                                Edge   Position            
 ===================================================  =====  =======================================  ==========
 ``rx_*``, ``tx_*``, ``clk_wd``, ``phy_*`` of lane N  south  under the lane pin that each one serves  lane pin's
 ``ca_*``                                             south  channel between lanes 3 and 4            M5
-``clk_core``                                         north  centre (558.0 um)                        M5
-``tl_in_*``, ``core_rst_n``                          north  498.0 to 557.0 um                        M5
-``tl_out_*``                                         north  559.0 to 618.0 um                        M5
+``clk_core``                                         north  centre (575.0 um)                        M5
+``tl_in_*``, ``core_rst_n``                          north  515.0 to 574.0 um                        M5
+``tl_out_*``                                         north  576.0 to 635.0 um                        M5
 ``scan_in`` and ``scan_out`` bits 8N to 8N+7         north  over lane N                              M5
-``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  620.0 to 630.0 um                        M5
+``scan_clk``, ``scan_mode``, ``scan_en``, 64 to 67   north  637.0 to 647.0 um                        M5
 ===================================================  =====  =======================================  ==========
 
 Every port has a buffer, as the sign-off port check requires. Each PHY port
@@ -169,8 +169,8 @@ abstract leaves small holes in its M1 to M5 obstructions, so the routing
 stage closes each lane on those layers with routing obstructions of its
 own, except for a 0.5 um margin along the north and south edges where the
 lane pins are reached. For a lane
-95.58 um high the band is 33.6 um high, and beside its two supply strap
-pairs it leaves 498 of the lane's 1,493 M6 tracks free, at the 64 nm pitch.
+99.09 um high the band is 34.7 um high, and beside its two supply strap
+pairs it leaves 516 of the lane's 1,548 M6 tracks free, at the 64 nm pitch.
 
 The band carries the ``bc_*`` trunk (``bc_valid``, ``bc_kind`` and
 ``bc_data``, 283 signals) from the broadcast register at the centre to every
@@ -300,7 +300,8 @@ p (um)      M9 (mV)       M8 (mV)       Total (mV)    Of 0.63 V
 A pitch of 50 um leaves nothing of the 2% for M7, the vias and the lane
 contacts. The bump pitch is therefore 40 um for each rail, and neighbouring
 VDD and VSS bumps are 28.3 um apart. The bump positions are given in the
-following table (um, i from 0 to 27 and j from 0 to 5).
+following table (um, i from 0 to 28 for VDD and 0 to 27 for VSS, j from 0
+to 5). On the 1,150 um die a 29th VSS column would fall on the east edge.
 
 =====  ============  ============
 Rail   x             y
@@ -560,24 +561,21 @@ much drop on VDD and no figure for VSS.
 12. Status
 ==========
 
-The top is signed off. In the release run of commit 2190781 (``make
-signoff`` from a clean clone), signoff-top-5 ends SIGNOFF PASS on the
-127.44 by 95.58 um lane of signoff-lane-7, which also passes. The top
-routes with no violation and meets setup by 1.8 ps and hold by 3.1 ps in
-every mode and corner at sign-off. Static drop is 1.21% on VDD and 1.28%
-on VSS, with the pass maps' single current points worst, and 1.75% and
-1.87% with the lane's drop added. DRC and LVS pass.
+The top is signed off. In the release run of commit 2f8f297 (``make
+signoff`` from a clean clone), signoff-top-12 ends SIGNOFF PASS on the
+131.76 by 99.09 um lane of signoff-lane-14, which also passes. The top
+routes with no violation and meets setup by 8.9 ps and hold by 2.8 ps in
+every mode and corner at sign-off, both on the TX window at the PHY
+ports. Static drop is 1.29% on VDD, worst at lane 5, and 1.42% on VSS,
+worst in the clock tree beside the centre SRAMs, and 1.96% and 2.10% with
+the lane's drop added. DRC and LVS pass.
 
 Flat timing with the lanes' netlists meets every functional clock at SS
-and FF and shift-mode hold by 12.8 ps at SS and 6.1 ps at FF, after the
-lanes' ``scan_clk`` pins were moved 80 ps later (runs/top-016.rst). Every
-lane meets its TX and RX budgets at the top's PHY pins (``make phy-skew``),
-and the top report meets every clock tree target (section 8 gives the
-tree of run top-012; the release run measured 597.0 ps of ``clk_core``
-insertion at the lanes' registers and 30.8 ps of skew over every register
-at SS).
+and FF (``clk_core`` setup +13.0 ps at SS, hold +5.8 ps at FF) and
+shift-mode hold by 17.7 ps at SS and 5.8 ps at FF. Every lane meets its TX
+and RX budgets at the top's PHY pins (``make phy-skew``), and the top
+report meets every clock tree target: 633.9 ps of ``clk_core`` insertion
+at the lanes' registers against 640 ps, and 38.6 ps of skew over every
+register at SS (section 8 gives the tree of run top-012).
 
-The setup margin lies on the core reset relays to fail logs 0 and 7 at
-the two ends of the die, and the hold margin on the TX window's early side
-(runs/release-1.0.rst, section 4). Figures that rest on the SRAMs'
-typical-only views are estimates.
+Figures that rest on the SRAMs' typical-only views are estimates.

@@ -9,24 +9,20 @@ Lane floorplan
 1. Outline
 ==========
 
-The lane is 127.44 um wide and 95.58 um high (4:3), with its wide side
+The lane is 131.76 um wide and 99.09 um high (4:3), with its wide side
 facing the PHY slice to the south. The core is inset by 1.08 um on every
-side and holds 346 rows of 2,320 sites.
+side and holds 359 rows of 2,400 sites.
 
-The outline is fixed from the measured area at RTL freeze. The lane's
-cells, taps included, take 7,241 um2 after routing (signoff-lane-3, without
-fill and decap), which at the 62% utilization target needs a core of
-11,679 um2. The width is kept to a whole number of the top's 0.432 um macro
-grid and the height to whole rows, which at 4:3 gives a core of 125.28 by
-93.42 um (11,704 um2) that the same cells fill to 61.9%. The outline is set
-in ``flow/lane/config.tcl``.
-
-The outline and pins are kept for release 1.2, whose RTL adds the
-``EDC_FAIL_WORDS`` counter and a PRBS15 register beside each pin's PRBS31
-register in both pattern generators (1,529 more synthesized cells). Its
-routed cells fill the same core to 65.7% without fill (lane skew report of
-signoff-lane-12), 3.7 points over the target, so that the lane's die area
-and pins and the top's floorplan stay as they are.
+The outline is sized from the measured routed cells of the RTL as mended
+for release 1.2. Those cells take 7,639 um2 without fill and decap
+(signoff-lane-13), which at the 62% utilization target needs a core of
+12,321 um2. The width is kept to a whole number of the top's 0.432 um
+macro grid and the height to whole rows, and a core of 129.6 by 96.93 um
+(12,562 um2) at 4:3 leaves about 2% of cell area for what repair adds
+(*Kiwano-PCE specification*, section 5.1). The routed cells of the layout
+on this outline take 7,709.7 um2, 61.37% of the core (signoff-lane-14).
+The outline is set in ``flow/lane/config.tcl``, and the floorplan check
+fails a placed lane above 62%.
 
 2. Pins
 =======
@@ -39,7 +35,7 @@ The south edge runs from west to east in the following order. PHY pin
 ``p`` carries bits ``16p`` to ``16p+15`` of ``rx_data`` and ``tx_data``,
 so each PHY pin's 16 RX bits and 16 TX bits lie together, and the PHY
 slice sees its pins 0 to 19 in order. The clocks enter at the middle of
-the edge. The 660 south pins are about 0.19 um apart.
+the edge. The 660 south pins are about 0.20 um apart.
 
 ======  ==============================================================
 Order   Pins
@@ -55,7 +51,7 @@ Order   Pins
 
 The north edge runs from west to east in the following order, with
 ``clk_core`` at the middle, where the top's tree reaches the lane. The 375
-north pins are about 0.33 um apart.
+north pins are about 0.35 um apart.
 
 ======  ==============================================================
 Order   Pins
@@ -83,7 +79,10 @@ buffer carries the flop's hold feedback and the scan input of the next flop
 in the chain, which can lie up to 100 um along the strip. Every TX bit
 therefore sees the same load. At SS the bits reach their pins within
 6.6 ps of each other on each edge, little more than the 6.2 ps of skew
-along the ``clk_wd`` strip (run lane-007).
+along the ``clk_wd`` strip (run lane-007, on the earlier outline). In
+the release run of the present outline the lane skew report gives 5.7 ps
+along the strip and data-to-``tx_fclk`` skews of -25.6 to -7.1 ps at SS
+(signoff-lane-14's build).
 
 4. Routing and the M6 band
 ==========================
@@ -94,9 +93,9 @@ a band along the north edge. A routing blockage keeps the lane's own M6
 wiring out of the band. The band also carries two of the lane's supply
 strap pairs (section 5), so it is higher than a third of the lane.
 
-The M6 tracks lie at a 64 nm pitch from y = 0.016 um, 1,493 of them over
+The M6 tracks lie at a 64 nm pitch from y = 0.016 um, 1,548 of them over
 the lane's height (the platform's grid keeps half a pitch to the edge), so
-a third is 498 tracks. A strap pair is two straps of
+a third is 516 tracks. A strap pair is two straps of
 0.288 um, 0.096 um apart, and a 32 nm wire must keep 72 nm from a strap
 that wide, so a pair closes a span of 0.848 um. Placed on the track grid,
 it closes 13 tracks. The band is sized in the following table.
@@ -104,16 +103,16 @@ it closes 13 tracks. The band is sized in the following table.
 ==========================================  ======
 Item                                        Tracks
 ==========================================  ======
-M6 tracks over the lane's height             1,493
-Free tracks kept for the top (a third)         498
+M6 tracks over the lane's height             1,548
+Free tracks kept for the top (a third)         516
 Closed by the two strap pairs in the band       26
-Band                                           524
+Band                                           542
 ==========================================  ======
 
-The band's lowest track is at 62.032 um, and the blockage starts half a
-pitch below it, at 62.000 um. The band is 33.58 um high. Below it the lane
-keeps 969 M6 tracks, and routing closed with no router violation (run
-lane-009).
+The band's lowest track is at 64.400 um, and the blockage starts half a
+pitch below it, at 64.368 um. The band is 34.72 um high. Below it the lane
+keeps 1,006 M6 tracks, and routing closed with no router violation (run
+lane-012).
 
 5. Power grid
 =============
@@ -136,34 +135,34 @@ from the last VDD strap, and 37.7 mV on VSS, 30.3 um from the last VSS
 strap, of the 0.7 V of its typical corner. Under the straps the drop was
 at most 2.9 mV. Both rails fit d0 = 2.5 mV and K = 0.0385 mV/um2.
 
-With n pairs in the band, between the last pair below it (55.79 um) and the
-core's north edge (91.26 um), every stretch of M5 has the same worst drop
-when each gap between pairs is 2c and the stretch north of the last pair
-is c, so that c = 35.47 / (2n + 1) um. The following table gives the
+With n pairs in the band, between the last pair below it (61.19 um) and
+the core's north edge (98.01 um), every stretch of M5 has the same worst
+drop when each gap between pairs is 2c and the stretch north of the last
+pair is c, so that c = 36.82 / (2n + 1) um. The following table gives the
 estimate for one to three pairs.
 
 =====  ======  ==========  ========
 Pairs  c (um)  Drop (mV)   Of 0.7 V
 =====  ======  ==========  ========
-1      11.8    7.9         1.13%
-2      7.1     4.4         0.63%
-3      5.1     3.5         0.50%
+1      12.3    8.3         1.19%
+2      7.4     4.6         0.66%
+3      5.3     3.6         0.51%
 =====  ======  ==========  ========
 
 Two pairs are the fewest that meet the lane's 1% share. Their VSS straps
-are centred at 69.768 um and 83.976 um, each moved onto the track grid so
+are centred at 75.720 um and 90.440 um, each moved onto the track grid so
 that the pair closes exactly 13 tracks. Sign-off measured the drops in the
 following table.
 
-=====  ===================  ===================
-Rail   lane-006             lane-007
-=====  ===================  ===================
-VDD    50.6 mV (7.24%)      4.17 mV (0.60%)
-VSS    37.7 mV (5.38%)      4.53 mV (0.65%)
-=====  ===================  ===================
+=====  ===================  ===================  ===================
+Rail   lane-006             lane-007             lane-012
+=====  ===================  ===================  ===================
+VDD    50.6 mV (7.24%)      4.17 mV (0.60%)      4.70 mV (0.67%)
+VSS    37.7 mV (5.38%)      4.53 mV (0.65%)      4.75 mV (0.68%)
+=====  ===================  ===================  ===================
 
-The worst drop of each stretch lies between 3.6 and 4.5 mV, the highest at
-the north edge.
+Runs lane-006 and lane-007 were on the earlier outline of 127.44 by
+95.58 um, and lane-012 (signoff-lane-14) on the present one.
 
 6. Scan
 =======

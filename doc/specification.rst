@@ -325,8 +325,8 @@ edge, wide side to their PHY slices, with the CA slice at the middle channel.
 Each lane's fail log sits above it, and the vector SRAMs, pass maps and top
 logic lie at the center below the tester link.
 
-The lane outline is derived from 62% utilization as shown in the following
-table.
+The lane outline is derived from 62% utilization. The plan's estimate is
+given in the following table.
 
 ============================================  ================
 Item                                          Area
@@ -339,15 +339,30 @@ routed cells                                  8,200 um2
 outline at 62%                                13,300 um2
 ============================================  ================
 
-This gives about 133 by 100 um (4:3, wide side south). With channels of at
-most 12 um the row is about 1,150 um wide, and the die is about 1,160 by
-230 um. The outline is fixed from the measured area at RTL freeze.
+The outline is sized from the measured routed cells of the RTL as mended
+for release 1.2, as given in the following table. Cell area is that of the
+routed cells without fill and decap, as sign-off measures it.
+
+====================================================  ============
+Item                                                  Figure
+====================================================  ============
+Routed cells of release 1.2 (signoff-lane-13)         7,639 um2
+Core at 62%                                           12,321 um2
+Core chosen, 129.6 by 96.93 um (4:3)                  12,562 um2
+Routed cells at that core at 62%, at most             7,788 um2
+Outline with a 1.08 um inset, 131.76 by 99.09 um      13,056 um2
+====================================================  ============
+
+The core leaves about 2% of cell area for what a new layout's repair adds.
+The width is a whole number of the top's 0.432 um macro grid and the height
+a whole number of rows (0.27 um). With channels of at most 12 um the row is
+1,135.7 um wide, and the die is 1,150 by 230 um.
 
 5.2 Routing layers
 ------------------
 
 The lane routes on M1 to M6 and keeps its own M6 wiring out of the northern
-third of its height. That band (about 33 um, or 520 M6 tracks at a 64 nm
+third of its height. That band (about 35 um, or 542 M6 tracks at a 64 nm
 pitch) carries the top's buses east and west over the row: the ``bc_*`` trunk
 (283 signals) and the ``stop_fail`` and ``tx_room`` lines of distant lanes,
 about 300 tracks at lane 3. Each lane's ``up_*`` goes straight north to its

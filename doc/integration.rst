@@ -10,7 +10,7 @@ Kiwano-PCE integration
 =========
 
 The memory-tester ASIC holds two copies of Kiwano-PCE (module ``pce_top``).
-Each copy is one hard block of 1,116 by 230 um with eight instances of the
+Each copy is one hard block of 1,150 by 230 um with eight instances of the
 lane partition (``pce_lane``), 14 SRAMs and the top's own logic. It drives
 eight GDDR6 channels through eight PHY slices along its south edge and one
 CA slice at the middle of that edge, and it takes its packets from the
@@ -26,15 +26,15 @@ estimates (section 9).
 ===================
 
 The two levels are given in the following table. The lanes are placed in
-orientation R0 at x = 7.344 + 139.104N um and y = 3.78 um, lane 0 at the
+orientation R0 at x = 6.912 + 143.424N um and y = 3.78 um, lane 0 at the
 west end, with channels of 11.664 um between them.
 
 ========  ================  ===============================  =============================
 Level     Outline (um)      Routing layers                   Supply pins
 ========  ================  ===============================  =============================
-pce_lane  127.44 by 95.58   M1 to M6, with the northern      M5 straps (24 per rail) and
+pce_lane  131.76 by 99.09   M1 to M6, with the northern      M5 straps (24 per rail) and
                             band of M6 left to the top       M6 straps (14 per rail)
-pce_top   1,116 by 230      signals on M2 to M7, M8 and M9   M9 straps (28 per rail)
+pce_top   1,150 by 230      signals on M2 to M7, M8 and M9   M9 straps (29 VDD, 28 VSS)
                             for the supply mesh alone
 ========  ================  ===============================  =============================
 
@@ -43,7 +43,7 @@ Every signal pin lies at the die edge. The lane's pins are 0.018 by
 has a buffer, and each PHY port reaches its lane pin through one buffer
 alone (*Kiwano-PCE top floorplan*, section 4). The pin sides are given in
 the following table, with positions in um from the west edge on the routed
-top of signoff-top-11.
+top of signoff-top-12.
 
 =====  =====  =====  ============================================  ================================
 Level  Edge   Pins   Signals                                       Position
@@ -53,16 +53,16 @@ lane   south  660    ``rx_*``, ``tx_*``, ``clk_wd``, ``rx_clk``,   in the order 
 lane   north  375    ``bc_*``, ``up_*``, ``stop_fail``,            in the same section
                      ``tx_room``, ``clk_core``, ``core_rst_n``,
                      ``lane_id``, scan
-top    south  5,280  PHY ports of the eight lanes (M3)             8.541 to 1,107.333, each
+top    south  5,280  PHY ports of the eight lanes (M3)             8.109 to 1,141.461, each
                                                                    straight under its lane pin
-top    south  50     ``ca_valid``, ``ca_ready``, ``ca_chan``,      553.212 to 562.668, between
+top    south  50     ``ca_valid``, ``ca_ready``, ``ca_chan``,      570.060 to 579.516, between
                      ``ca_data`` (M5)                              lanes 3 and 4
-top    north  1      ``clk_core`` (M5)                             558.012
-top    north  67     ``tl_in_*``, ``core_rst_n`` (M5)              498.444 to 556.572
-top    north  66     ``tl_out_*`` (M5)                             559.452 to 617.532
+top    north  1      ``clk_core`` (M5)                             575.004
+top    north  67     ``tl_in_*``, ``core_rst_n`` (M5)              515.436 to 573.564
+top    north  66     ``tl_out_*`` (M5)                             576.444 to 634.572
 top    north  128    ``scan_in``, ``scan_out`` 0 to 63 (M5)        40 to 90 east of the west edge
                                                                    of lane N for bits 8N to 8N+7
-top    north  11     ``scan_clk``, ``scan_mode``, ``scan_en``,     620.460 to 629.532
+top    north  11     ``scan_clk``, ``scan_mode``, ``scan_en``,     637.452 to 646.524
                      ``scan_in``, ``scan_out`` 64 to 67 (M5)
 =====  =====  =====  ============================================  ================================
 
@@ -90,21 +90,21 @@ Port            Frequency  Source                   Uncertainty (ps),     Enters
 ==============  =========  =======================  ====================  ================
 
 The insertion delays inside the engine are given in the following table
-(``make top-report`` on the layout of signoff-top-11). Arrivals are late
+(``make top-report`` on the layout of signoff-top-12). Arrivals are late
 ones with the 5% derate, and a lane register's arrival includes the lane's
 internal delay from its timing view.
 
 ==============  ==================================  ================  ================  =====
 Clock           Sinks                               SS (ps)           FF (ps)           Limit
 ==============  ==================================  ================  ================  =====
-``clk_core``    8,559 top registers                 527.5 to 622.0    328.9 to 388.5
-``clk_core``    lane registers, latest              617.9             393.2             640
-``clk_core``    skew over every register            22.5              23.9              120
-``clk_core``    skew over the top's registers       22.5              15.0              60
-``clk_wd[N]``   lane registers, latest              154.5             96.1              380
-``rx_clk[N]``   lane registers, latest              308.7             188.8             380
-``scan_clk``    8,559 top registers, shift mode     661.8 to 773.6    412.1 to 482.1
-``scan_clk``    eight lane ``scan_clk`` pins        416.1 to 480.0    254.2 to 296.8
+``clk_core``    8,559 top registers                 528.7 to 640.0    322.4 to 395.5
+``clk_core``    lane registers, latest              633.9             398.0             640
+``clk_core``    skew over every register            38.6              31.8              120
+``clk_core``    skew over the top's registers       38.6              29.2              60
+``clk_wd[N]``   lane registers, latest              144.0             88.3              380
+``rx_clk[N]``   lane registers, latest              301.8             188.8             380
+``scan_clk``    8,559 top registers, shift mode     614.0 to 738.7    381.2 to 463.2
+``scan_clk``    eight lane ``scan_clk`` pins        438.8 to 519.4    266.8 to 325.4
 ==============  ==================================  ================  ================  =====
 
 3.2 clk_core
@@ -114,16 +114,16 @@ The top builds one tree from its ``clk_core`` port to its own registers and
 to the eight lanes' ``clk_core`` pins (*Kiwano-PCE top floorplan*,
 section 8). The 640 ps insertion budget of the specification is counted
 from that port (*Kiwano-PCE specification*, section 5.3), and the engine
-uses 617.9 ps of it at SS. If the chip counts the same limit from its own
-clock root, its tree up to the engine's port can add no more than 22.1 ps at
-SS. The skew over every register of the engine, lanes included, is 22.5 ps
+uses 633.9 ps of it at SS. If the chip counts the same limit from its own
+clock root, its tree up to the engine's port can add no more than 6.1 ps at
+SS. The skew over every register of the engine, lanes included, is 38.6 ps
 at SS against the limit of 120 ps.
 
 The tester link and CA slice budgets count from the mean ``clk_core``
 arrival at the top's registers (section 6). The chip's tree must therefore
 reach the engine's port earlier than the chip's own registers at the far
 end of those links, by the mean insertion of the top's registers, which
-lie 527.5 to 622.0 ps behind the port at SS and 328.9 to 388.5 ps at FF.
+lie 528.7 to 640.0 ps behind the port at SS and 322.4 to 395.5 ps at FF.
 
 3.3 PHY clocks
 --------------
@@ -229,19 +229,19 @@ order (*Lane floorplan*, section 2), with ``rx_clk``, ``clk_wd`` and
 ``tx_fclk`` among the control pins between PHY pins 9 and 10. The CA
 slice's 50 ports form a group of their own. The extent of each lane's
 ports is given in the following table (x in um, from the file written from
-the routed top of signoff-top-11).
+the routed top of signoff-top-12).
 
 =========  =======  ===========  ======================  ===========
 Lane       Channel  ``ca_chan``  Ports                   ``rx_clk``
 =========  =======  ===========  ======================  ===========
-u_lane0    0        bit 0        8.541 to 133.605        70.785
-u_lane1    1        bit 1        147.645 to 272.709      209.889
-u_lane2    2        bit 2        286.749 to 411.813      348.993
-u_lane3    3        bit 3        425.853 to 550.917      488.097
-u_lane4    4        bit 4        564.957 to 690.021      627.201
-u_lane5    5        bit 5        704.061 to 829.125      766.305
-u_lane6    6        bit 6        843.165 to 968.229      905.409
-u_lane7    7        bit 7        982.269 to 1,107.333    1,044.513
+u_lane0    0        bit 0        8.109 to 137.493        72.513
+u_lane1    1        bit 1        151.533 to 280.917      215.937
+u_lane2    2        bit 2        294.957 to 424.341      359.361
+u_lane3    3        bit 3        438.381 to 567.765      502.785
+u_lane4    4        bit 4        581.805 to 711.189      646.209
+u_lane5    5        bit 5        725.229 to 854.613      789.633
+u_lane6    6        bit 6        868.653 to 998.037      933.057
+u_lane7    7        bit 7        1,012.077 to 1,141.461  1,076.481
 =========  =======  ===========  ======================  ===========
 
 The PHY slice of channel N must present its pins in the order of the
@@ -288,11 +288,11 @@ inputs by a BUFx8. The PHY outputs are loaded with 10 fF, and the top's
 link, CA and scan outputs with 4 fF. The budgets of the lane's top-facing
 pins are derived in *Lane timing constraints*, section 4.
 
-At the top's ports, sign-off gave the TX window at least 5.7 ps of setup
-slack and 0.85 ps of hold slack at every corner (signoff-top-11). The
-engine's worst setup path in sign-off is an input, from ``tl_out_ready``
-to the link transmitter's room register (5.5 ps at SS in the same run), so
-a tester link input later than its budget is the first port to fail.
+At the top's ports, sign-off gave the TX window at least 8.9 ps of setup
+slack and 2.8 ps of hold slack at every corner (signoff-top-12), and these
+are the engine's worst setup and hold paths. The worst path between
+registers and ports of the link and CA slice is an input, from
+``ca_ready`` to the CA generator (11.1 ps of setup at SS in the same run).
 
 7. Scan
 =======
@@ -301,13 +301,12 @@ Each engine has 68 scan chains. Chains 8L to 8L+7 run through lane L, and
 chains 64 to 67 hold the top's own registers. Each chain lies in one clock
 domain and shifts on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
 ASAP7 scan flops have an inverted output alone, so a chain of odd length
-gives out the complement of what was shifted in. The top adds no inverter
-on the way to or from the lanes, since its netlist of signoff-top-11
-holds only buffers on those paths. On that layout the scan simulation of
-the top shifted every chain at its reported length and polarity, and 2,609
+gives out the complement of what was shifted in. The top adds no inversion
+on the way to or from the lanes: on the layout of signoff-top-12 the scan
+simulation of the top shifted every chain at its reported length and polarity, and 2,609
 flops captured their inputs. The chains are given in the following table,
-from the chain reports of the lane of signoff-lane-13 and the top of
-signoff-top-11.
+from the chain reports of the lane of signoff-lane-14 and the top of
+signoff-top-12.
 
 ======================  ============  ======  ========  ===================================
 Chains                  Clock         Flops   Inverted  Note
@@ -339,23 +338,23 @@ a lockup latch or at least 500 ps of delay.
 ---------------------
 
 The top's grid ends in M9 straps of 4 um that run over the whole height,
-28 for each rail. The chip feeds them from above at the points given in
-the following table (i from 0 to 27, j from 0 to 5), which are the ideal
-supplies of the top's static drop analysis.
+29 for VDD and 28 for VSS. The chip feeds them from above at the points given in
+the following table (i from 0 to 28 for VDD and 0 to 27 for VSS, j from 0
+to 5), which are the ideal supplies of the top's static drop analysis.
 
 =====  ============  ============  ======
 Rail   x (um)        y (um)        Points
 =====  ============  ============  ======
-VDD    10 + 40i      5 + 40j       168
+VDD    10 + 40i      5 + 40j       174
 VSS    30 + 40i      25 + 40j      168
 =====  ============  ============  ======
 
 M8 at a 5.4 um pitch carries the current to the M9 straps, and M7 takes
 it down to the lanes' M6 straps and to the top's rows (*Kiwano-PCE top
 floorplan*, sections 6 and 7). Sign-off's power analysis of the workload
-gave 346.3 mW for the engine, each lane counted with the 25.56 mW of its
-own run (signoff-top-11, signoff-lane-13). At 0.7 V this is 0.49 A on each
-rail, or 2.9 mA per point. It rests on the SRAMs' stated powers of 6 and
+gave 346.0 mW for the engine, each lane counted with the 25.51 mW of its
+own run (signoff-top-12, signoff-lane-14). At 0.7 V this is 0.49 A on each
+rail, or about 2.8 mA per VDD point and 2.9 mA per VSS point. It rests on the SRAMs' stated powers of 6 and
 4 mW and is an estimate.
 
 8.2 Static drop
@@ -371,15 +370,15 @@ sign-off analyses the drop.
 ==========================  =====  ======  ======  ===============
 Part                        Share  VDD     VSS     Run
 ==========================  =====  ======  ======  ===============
-Lane                        1%     0.586%  0.588%  signoff-lane-13
-Top                         2%     1.297%  1.440%  signoff-top-11
-Lane and top                3%     1.883%  2.027%
-Left to the chip                   1.117%  0.973%
+Lane                        1%     0.671%  0.679%  signoff-lane-14
+Top                         2%     1.289%  1.420%  signoff-top-12
+Lane and top                3%     1.960%  2.099%
+Left to the chip                   1.040%  0.901%
 ==========================  =====  ======  ======  ===============
 
-On VDD the top's worst drop lies at a lane (lane 2), so the sum is what
-that lane can see. On VSS it lies north of the lanes, and the top's drop
-at a lane is at most 1.22%, so the VSS sum is pessimistic. The top's
+On VDD the top's worst drop lies at a lane (lane 5), so the sum is what
+that lane can see. On VSS it lies north of the lanes, in the clock tree
+beside the centre SRAMs, so the VSS sum is pessimistic. The top's
 figures rest on the SRAMs' stated power and are estimates.
 
 9. Corners and models
@@ -406,31 +405,31 @@ Static drop   0.7 V, workload activity without cell delays,    yes, through the 
 ============  ===============================================  ===================================
 
 ``make flat-timing`` times the top with the eight lanes' own netlists and
-parasitics. On the layout of signoff-top-11 it met every functional clock
-at SS and FF (``clk_core`` setup +3.0 ps at SS, hold +5.0 ps at FF) and
-``scan_clk`` in shift mode (hold +8.0 ps at SS and +5.0 ps at FF). The
+parasitics. On the layout of signoff-top-12 it met every functional clock
+at SS and FF (``clk_core`` setup +13.0 ps at SS, hold +5.8 ps at FF) and
+``scan_clk`` in shift mode (hold +17.7 ps at SS and +5.8 ps at FF). The
 top's own views, which the chip times the engine with, rest on the lane's
 view and the SRAMs' views in the same way.
 
-DRC runs on 516 of the top's 2,576 windows, and LVS traced the metal to the
+DRC runs on 529 of the top's 2,645 windows, and LVS traced the metal to the
 cells' pins without extracting devices, because the platform has no LVS
-deck (signoff-top-11). The SRAMs are black boxes in both, and the GDS holds
+deck (signoff-top-12). The SRAMs are black boxes in both, and the GDS holds
 no layout for them.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views of each level under
-``build/handoff/release-1.2/pce_lane`` and
-``build/handoff/release-1.2/pce_top`` from the flow's own builds of the two
+``build/handoff/release-1.3/pce_lane`` and
+``build/handoff/release-1.3/pce_top`` from the flow's own builds of the two
 levels. ``HANDOFF_RUN_LANE`` and ``HANDOFF_RUN_TOP`` name the sign-off run
 of each layout, and ``HANDOFF_RELEASE`` names the folder only.
 
-Release 1.2 is a new layout of both levels. The lane keeps the outline and
-every pin of releases 1.0 and 1.1, and the top keeps its floorplan, but the
-netlists, placement, routing and views of both levels are new, the lane's
-abstract obstructions included. A chip that took release 1.0 or 1.1
-therefore takes every view of both levels again. The views are listed in
+Release 1.3 is a new layout of both levels on a new lane outline of 131.76
+by 99.09 um. The lane's pins keep their order, but every pin and every top
+port lies at a new position, the top is 1,150 by 230 um, and it has a 29th
+column of VDD straps. The netlists, placement, routing and views of both
+levels are new. A chip that took an earlier release therefore takes every view of both levels again. The views are listed in
 the following table.
 
 ================  ==========================================================
@@ -472,7 +471,7 @@ PHY clocks and resets   eight of each, from the copy's own PHY slices
 ``core_rst_n``          one, which may be shared
 Scan                    68 chains with their own ``scan_in`` and ``scan_out``.
                         ``scan_clk``, ``scan_mode`` and ``scan_en`` may be shared.
-Supply                  168 VDD and 168 VSS points over its own M9 straps
+Supply                  174 VDD and 168 VSS points over its own M9 straps
 ======================  ==============================================================
 
 Each copy's tester link and CA slice are timed against that copy's own
@@ -480,38 +479,38 @@ registers, so the chip balances each copy's ``clk_core`` port against the
 chip registers at its links (section 3.2), not the two copies against
 each other. In the same orientation, the copies keep one bump grid of
 40 um per rail when their origins lie a whole multiple of 40 um apart in x
-and in y, for example 1,120 um apart side by side. The chip then has 136
+and in y, for example 1,160 um apart side by side. The chip then has 136
 chains of at most 2,140 flops, and the two engines draw an estimated
-692.7 mW.
+692.0 mW.
 
 12. Open items
 ==============
 
 ``signoff/pending`` is empty. Both levels end SIGNOFF PASS in the release
-run (signoff-lane-13 and signoff-top-11), and every own check passes. What
+run (signoff-lane-14 and signoff-top-12), and every own check passes. What
 the chip should still know is given in the following table.
 
 =================================  ==========================================  ==============================================
 Item                               Figure                                      Note
 =================================  ==========================================  ==============================================
-Top setup margin                   +5.5 ps at func SS in sign-off,             a tester link input against its 330 ps budget.
-                                   ``tl_out_ready`` to ``u_link_tx.room_q``,   Flat timing's worst is a port path against the
-                                   and +3.0 ps at SS in flat timing, lane 0's  300 ps output budget.
-                                   ``phy_vref[3]`` to the port
-                                   ``phy_vref_0[3]``
-Top hold margin                    +0.85 ps at func SS in sign-off, TX window  set by the lane's launch skew. The chip's PHY
-                                   early side at ``tx_data_5[19]``, and        slice must meet the window as specified.
-                                   +5.0 ps at FF in flat timing
+Top setup margin                   +8.9 ps at func SS in sign-off, TX window   set by the lane's launch skew, which the top
+                                   late side at ``tx_data_0[178]``, and        cannot mend: its PHY port buffers are kept
+                                   +13.0 ps at SS in flat timing, from         from repair. The chip's PHY slice must meet
+                                   ``ca_ready`` to the CA generator            the window as specified.
+Top hold margin                    +2.8 ps at func SS in sign-off, TX window   as above
+                                   early side at ``tx_data_4[288]``, and
+                                   +5.8 ps at FF in flat timing
                                    (``clk_core``, broadcast registers)
-Lane margins                       setup +15.1 ps at func SS, TX window at     sign-off's timing (signoff-lane-13)
-                                   ``tx_data[242]``, and hold +4.6 ps at FF
+``clk_core`` insertion             633.9 ps of the 640 ps budget at the lane   the chip's tree ahead of the engine's port may
+                                   registers at SS (top report)                add 6.1 ps if it counts the budget from its
+                                                                               own root (section 3.2)
+Lane margins                       setup +19.3 ps at func SS, TX launch to     sign-off's timing (signoff-lane-14)
+                                   ``tx_data[178]``, and hold +3.1 ps at FF
                                    in shift mode, TX FIFO to launch register
-Lane utilization                   65.7% of the 11,704 um2 core without fill   the outline of the frozen RTL is kept, because
-                                   (lane skew report of signoff-lane-13, band  the die-area goal of 12,181 um2 is locked and
-                                   55 to 66%), 3.7 points over the 62% target  the lane's pins and the top's floorplan stay
-                                                                               as they are
+Lane utilization                   61.37% of the 12,562 um2 core without fill  1% of cell area (78 um2) left below the 62%
+                                   (signoff-lane-14)                           target for a later change of the lane
 SRAM models                        typical-only views with a 10% derate        every path, power and drop figure that
                                                                                touches an SRAM is an estimate (section 9)
-DRC coverage                       516 of 2,576 top windows, 36 of 130 lane    sign-off draws the windows; other draws were
+DRC coverage                       529 of 2,645 top windows, 36 of 140 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
 =================================  ==========================================  ==============================================

@@ -65,3 +65,13 @@ signoff-lane-12,2026-12-23,17e3367,lane,signoff,41979,7639.2,65.7,15.1,0.0,4.6,0
 signoff-top-10,2026-12-23,17e3367,top,signoff,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"first release 1.2 run, clean clone: SIGNOFF PASS, 29 passed; make signoff failed on the top reset simulation alone (the token queue's stamps missing from the list of registers without reset, fixed in fbe3dd5)"
 signoff-lane-13,2026-12-23,fbe3dd5,lane,signoff,41979,7639.2,65.7,15.1,0.0,4.6,0,0,"release 1.2: make signoff from a clean clone, SIGNOFF PASS, 27 passed; every figure as signoff-lane-12 but bench wall time 1.8 s; drop 0.59 / 0.59%"
 signoff-top-11,2026-12-23,fbe3dd5,top,signoff,53187,7927.4,46.7,5.5,0.0,0.85,0,0,"release 1.2: make signoff from a clean clone, SIGNOFF PASS, 29 passed, and every own check passes (make signoff exits 0); every figure as signoff-top-10 but bench wall time 16.5 s; hand-off of both levels in 37 s"
+lane-011,2026-12-23,0c58e7b,lane,finish,42465,7670.8,61.1,19.8,0.0,2.8,0,0,"first layout on the 131.76 x 99.09 um outline sized for the mended RTL: utilization at placement 57.7%; flow slack at finish +31.4 ps clk_core, +15.5 ps clk_wd; cells, utilization and slack as sign-off's placement and slack checks read them (signoff-lane-slack-1)"
+signoff-lane-slack-1,2026-12-23,0c58e7b,lane,signoff,42465,7670.8,61.1,19.8,0.0,2.8,0,0,"--only placement,parasitics,slack,clocks,electrical,goals on lane-011: every check of those passed but goals, which could not read the bench figures of a run without the bench; utilization_pct 61.06"
+top-019,2026-12-23,0c58e7b,top,finish,,,,8.1,0.0,3.1,0,0,"first top on the 1,150 x 230 um die: flow slack -1.2 ps clk_core at finish on lane 0's phy_dly[4] to the port phy_dly_0[4]; sign-off slack +8.1 / +3.1 ps (signoff-top-slack-3); flat timing clk_core -1.4 ps at SS on the same path, which the PHY code budget of c1b15a9 mends"
+signoff-top-slack-3,2026-12-23,0c58e7b,top,signoff,,,,8.1,0.0,3.1,0,0,"--only parasitics,slack on top-019: 36 of 36"
+lane-012,2026-12-23,c1b15a9,lane,finish,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"PHY code outputs repaired to a 400 ps flow budget: worst phy_dly/phy_vref slack at sign-off's 300 ps budget +160 ps (+81 in lane-011); flow slack +38.9 ps clk_core, +12.4 ps clk_wd; cells and slack as signed off"
+signoff-lane-slack-2,2026-12-23,c1b15a9,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"--only placement,parasitics,slack on lane-012: 3 of 3"
+top-020,2026-12-23,c1b15a9,top,finish,,,,8.9,0.0,2.8,0,0,"top on lane-012: flow slack +11.0 / +5.8 ps clk_core at finish; sign-off slack +8.9 / +2.8 ps (signoff-top-slack-4); flat timing and every own check pass; layout identical to the release run's (same DEF checksum)"
+signoff-top-slack-4,2026-12-23,c1b15a9,top,signoff,,,,8.9,0.0,2.8,0,0,"--only parasitics,slack on top-020: 36 of 36"
+signoff-lane-14,2026-12-23,2f8f297,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"release 1.3: make signoff from a clean clone, SIGNOFF PASS, 27 passed; utilization_pct 61.372 (goal at most 62), die 13,056 um2 (at most 13,100); drop 0.67 / 0.68%; power 25.51 mW"
+signoff-top-12,2026-12-23,2f8f297,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"release 1.3: make signoff from a clean clone, SIGNOFF PASS, 29 passed, and every own check passes (make signoff exits 0, 16:01 to 17:08); die 1,150 x 230 um; drop 1.29 / 1.42%, sum with the lane 1.960 / 2.099%; flat clk_core +13.0 ps SS; hand-off of both levels in 39 s"

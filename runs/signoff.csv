@@ -5,20 +5,21 @@ lane,bench_stop_fail_latency_max_x100,546
 lane,bench_stop_fail_latency_min_x100,475
 lane,bench_tx_words,1500
 lane,bench_tx_words_per_kcycle,755
-lane,cell_area_um2,7639.16
-lane,core_area_um2,11703.7
-lane,die_area_um2,12180.7
+lane,cell_area_um2,7709.69
+lane,core_area_um2,12562.1
+lane,die_area_um2,13056.1
 lane,excepted_endpoints,2682
 lane,exceptions,13
-lane,hold_slack_ns,0.004647
+lane,hold_slack_ns,0.003091
 lane,max_delays_ns,0.5
 lane,multicycles,-1
 lane,period_ns,0.7407
-lane,power_mw,25.5631
-lane,setup_slack_ns,0.015138
-lane,synth_cells,34254
+lane,power_mw,25.5117
+lane,setup_slack_ns,0.019329
+lane,synth_cells,34469
 lane,timed_endpoints,48415
-lane,wire_length_um,308555
+lane,utilization_pct,61.3724
+lane,wire_length_um,312304
 lane_eco1,bench_cycles,5177
 lane_eco1,bench_rx_words_per_kcycle,1000
 lane_eco1,bench_stop_fail_latency_max_x100,546
@@ -45,20 +46,20 @@ top,bench_rx_words_per_kcycle,1000
 top,bench_stop_cycles,6
 top,bench_traffic_end_ns,1161
 top,bench_traffic_start_ns,40
-top,cell_area_um2,7927.44
-top,core_area_um2,253513
-top,die_area_um2,256680
+top,cell_area_um2,7936.91
+top,core_area_um2,261256
+top,die_area_um2,264500
 top,excepted_endpoints,5284
 top,exceptions,14
-top,hold_slack_ns,0.000853
+top,hold_slack_ns,0.002759
 top,max_delays_ns,1.5
 top,multicycles,-1
 top,period_ns,0.7407
-top,power_mw,346.331
-top,setup_slack_ns,0.005462
-top,synth_cells,29249
+top,power_mw,345.994
+top,setup_slack_ns,0.008867
+top,synth_cells,30084
 top,timed_endpoints,52286
-top,wire_length_um,1.00527e+06
+top,wire_length_um,1.00871e+06
 top_eco1,bench_cycles,1515
 top_eco1,bench_errors,0
 top_eco1,bench_rx_words_per_kcycle,1000

@@ -4,7 +4,7 @@
 
 # A sign-off run is named by its folder under SIGNOFF_RUNS. HANDOFF_RELEASE
 # names the folder only: the builds are the flow's own.
-HANDOFF_RELEASE  ?= 1.2
+HANDOFF_RELEASE  ?= 1.3
 HANDOFF_DIR      ?= build/handoff/release-$(HANDOFF_RELEASE)
 SIGNOFF_RUNS     ?= build/signoff
 HANDOFF_RUN_LANE ?=

@@ -119,6 +119,9 @@ dirty paths, ``runs/signoff.csv`` (written by ``--record``) and
 ``doc/top_phy_pins.csv`` (written by ``make top-report``, equal to the
 file committed afterwards), and its run with SIGNOFF PASS.
 
+A clean clone of 2f8f297 with an empty HOME then ran ``.ci/run`` in 19 min
+14 s: 16 passed, 0 failed.
+
 4. Figures against release 1.2
 ==============================
 

@@ -12,105 +12,113 @@ and the top `pce_top` with its 14 SRAMs.
 
 ![Routed top: the eight lanes along the south edge, the SRAMs and the top's logic above them](doc/images/top_routed_small.png)
 
-The routed top, drawn from the layout of release 1.2
+The routed top, drawn from the layout of release 1.3
 (`doc/images/top_routed.png` at 2400 pixels, `doc/images/lane_routed.png`
 for the lane).
 
 ## Status
 
-**Release 1.2 is the signed-off release.** It is a new layout of both
-levels from sources that hold release 1.1's `EDC_FAIL_WORDS` register and
-`tx_room` fix and mend five RTL defects (section Release 1.2). One `make
-signoff` from a clean clone of commit fbe3dd5, with `build/` empty, ends
-**SIGNOFF PASS** at `lane` and at `top`, and every one of the project's own checks passes. Commits after
-fbe3dd5 change the README, records, documents and pictures only.
+**Release 1.3 is the signed-off release.** It lays out both levels again
+on a lane outline sized for the RTL of release 1.2, so that the lane meets
+its 62% utilization target (section Release 1.3). The RTL is release 1.2's.
+One `make signoff` from a clean clone of commit 2f8f297, with `build/`
+empty, ends **SIGNOFF PASS** at `lane` and at `top`, and every one of the
+project's own checks passes. Commits after 2f8f297 change the README,
+records, documents, pictures, the generated pin order file and the
+hand-off's default release name only.
 
-Release 1.0 (commit 2190781, signed off) and release 1.1 (its ECO, run at
-commit 8baf983) are superseded; their records are `runs/release-1.0.rst`
-and `runs/eco1.rst`.
+Release 1.2 (commit fbe3dd5, signed off on the earlier outline of 127.44 by
+95.58 um), release 1.0 (commit 2190781) and release 1.1 (its ECO, run at
+commit 8baf983) are superseded; their records are `runs/release-1.2.rst`,
+`runs/release-1.0.rst` and `runs/eco1.rst`.
 
-The table gives the targets against the measured results of release 1.2.
-Every figure comes from the release run of commit fbe3dd5: the sign-off
-runs signoff-lane-13 and signoff-top-11 and the own checks of the same
+The table gives the targets against the measured results of release 1.3.
+Every figure comes from the release run of commit 2f8f297: the sign-off
+runs signoff-lane-14 and signoff-top-12 and the own checks of the same
 `make signoff` (lane skew report, flat timing, top report, PHY skew, Vt
 mix, static drop sum). Figures that rest on the SRAMs' typical-only models
 are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-13 |
-| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-11 |
-| Lane placed instances | about 34,000 | 41,979 placed, 34,254 synthesized cells | signoff-lane-13 |
-| Lane outline / cell area / utilization | at most 12,181 um2 / 62% | 127.44 x 95.58 um (12,180.7 um2), 7,639.2 um2; the routed cells fill 65.7% of the core without fill: not met, 3.7 points over (section Open items) | signoff-lane-13, lane skew report |
-| Lane setup / hold, every mode and corner | 0 ps | +15.1 ps (func SS, TX launch to `tx_data[242]`) / +4.6 ps (shift FF) | signoff-lane-13 |
-| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +15.6 / +16.1 ps | lane skew report |
-| TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -27.0 to -5.6 ps | lane skew report |
-| clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 125.3 / 9.0 ps | lane skew report |
-| rx_clk insertion at capture flops (lane) | 260 to 380 ps | 295.6 ps mean, 298.2 latest | lane skew report |
-| RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 4.8 / 20.6 ps | lane skew report |
-| clk_core in the lane: insertion / skew | 250 / 60 ps | 206.5 / 16.9 ps | lane skew report |
-| Gray pointer bit spread | 500 ps | 91.6 ps (TX read pointer) | lane skew report |
-| Lane static drop, VDD / VSS | 1% | 0.59% / 0.59% | signoff-lane-13 |
-| Lane M6 tracks left to the top | a third, 498 of 1,493 | 498 (floorplan unchanged) | floorplan check |
-| Top own placed instances | about 30,000 | 53,187 placed, including 5,280 PHY port buffers, the clock trees and repair; 29,249 synthesized cells | signoff-top-11 |
-| Top outline / own cell area | at most 256,680 um2 | 1,116 x 230 um (256,680 um2, at the goal), 7,927.4 um2 without fill, decap and taps | signoff-top-11 |
-| Top setup / hold, every mode and corner | 0 ps | +5.5 ps (func SS, `tl_out_ready` to `u_link_tx.room_q`) / +0.85 ps (func SS, TX window early side at `tx_data_5[19]`); +16.4 / +4.9 ps at FF | signoff-top-11 |
-| clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 617.9 / 22.5 ps | top report |
+| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-14 |
+| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-12 |
+| Lane placed instances | about 34,000 | 43,037 placed, 34,469 synthesized cells | signoff-lane-14 |
+| Lane outline | at most 13,100 um2 | 131.76 x 99.09 um (13,056.1 um2), core 129.6 x 96.93 um (12,562.1 um2) | signoff-lane-14 |
+| Lane utilization, routed cells over core | at most 62% | 61.37% (7,709.7 um2 of cells without fill); 61.7% with taps in the lane skew report | signoff-lane-14 (goals), lane skew report |
+| Lane setup / hold, every mode and corner | 0 ps | +19.3 ps (func SS, TX launch to `tx_data[178]`) / +3.1 ps (shift FF, TX FIFO to launch register) | signoff-lane-14 |
+| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +19.5 / +19.2 ps | lane skew report |
+| TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -25.6 to -7.1 ps | lane skew report |
+| clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 114.8 / 5.7 ps | lane skew report |
+| rx_clk insertion at capture flops (lane) | 260 to 380 ps | 290.8 ps mean, 293.0 latest | lane skew report |
+| RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 5.0 / 24.4 ps | lane skew report |
+| clk_core in the lane: insertion / skew | 250 / 60 ps | 200.4 / 13.4 ps | lane skew report |
+| Gray pointer bit spread | 500 ps | 52.6 ps (TX read pointer) | lane skew report |
+| Lane static drop, VDD / VSS | 1% | 0.67% / 0.68% | signoff-lane-14 |
+| Lane M6 tracks left to the top | a third, 516 of 1,548 | 516 | floorplan check |
+| Top own placed instances | about 30,000 | 52,648 placed, including 5,280 PHY port buffers, the clock trees and repair; 30,084 synthesized cells | signoff-top-12 |
+| Top outline / own cell area | at most 270,000 um2 | 1,150 x 230 um (264,500 um2), 7,936.9 um2 without fill, decap and taps | signoff-top-12 |
+| Top setup / hold, every mode and corner | 0 ps | +8.9 ps (func SS, TX window late side at `tx_data_0[178]`) / +2.8 ps (func SS, TX window early side at `tx_data_4[288]`); +19.4 / +5.6 ps at FF | signoff-top-12 |
+| clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 633.9 / 38.6 ps | top report |
 | Channels between lanes | 12 um | 11.664 um | top report |
-| Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -30.8 to -8.1 ps (worst lane 5) | PHY skew report |
-| Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 20.4 ps (lane 3) / 4.8 ps (every lane) | PHY skew report |
-| Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 330.1 ps / 152.9 ps | PHY skew report |
-| Top static drop, VDD / VSS | 2% | 1.30% / 1.44% (estimate: SRAM power as stated) | signoff-top-11 |
-| Static drop, lane and top added, VDD / VSS | 3% | 1.883% / 2.027% | ir-drop sum of signoff-lane-13 and signoff-top-11 |
-| SLVT share: lane / top's own cells / whole block | 35% | 7.9% / 12.1% / 8.5% | Vt mix |
-| Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +3.0 ps setup (SS), +5.0 ps hold (FF) | flat timing |
-| Flat timing, shift | 0 ps | scan_clk hold +8.0 ps (SS), +5.0 ps (FF) | flat timing |
-| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-13, signoff-top-11, make equivalence |
+| Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -29.6 to -9.6 ps (every lane within 0.1 ps of it) | PHY skew report |
+| Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 23.5 ps (lane 7) / 5.0 ps (every lane) | PHY skew report |
+| Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 325.0 ps / 142.4 ps | PHY skew report |
+| Top static drop, VDD / VSS | 2% | 1.29% / 1.42% (estimate: SRAM power as stated) | signoff-top-12 |
+| Static drop, lane and top added, VDD / VSS | 3% | 1.960% / 2.099% | ir-drop sum of signoff-lane-14 and signoff-top-12 |
+| SLVT share: lane / top's own cells / whole block | 35% | 10.6% / 14.0% / 11.1% | Vt mix |
+| Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +13.0 ps setup (SS), +5.8 ps hold (FF) | flat timing |
+| Flat timing, shift | 0 ps | scan_clk hold +17.7 ps (SS), +5.8 ps (FF) | flat timing |
+| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-14, signoff-top-12, make equivalence |
 | Scan chains shift and capture / reset in four states | all | lane 8 chains, 11,879 scan flops; top 68 chains, 103,591; every control output known after reset | scan-sim, reset-sim |
-| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-13, signoff-top-11 |
-| Stop on first fail | 7 core cycles | 6 | signoff-top-11 (goals) |
-| Bench run time, all runs of one bench | under 40 s | top 16.5 s, lane 1.8 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-11, signoff-lane-13 |
-| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-13, signoff-top-11 |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-13, signoff-top-11 |
-| Power, workload, TT | none given | lane 25.56 mW; top 346.3 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-13, signoff-top-11 |
+| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-14, signoff-top-12 |
+| Stop on first fail | 7 core cycles | 6 | signoff-top-12 (goals) |
+| Bench run time, all runs of one bench | under 40 s | top 16.2 s, lane 2.0 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-12, signoff-lane-14 |
+| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-14, signoff-top-12 |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-14, signoff-top-12 |
+| Power, workload, TT | none given | lane 25.51 mW; top 346.0 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-14, signoff-top-12 |
 
 The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote in the release run. `runs/release-1.2.rst`
-gives the defects with their tests, the layout runs, the sign-off miss of
-the first top layout and its fix, and the release run with its
-before-and-after table against release 1.0. `doc/top_phy_pins.csv` is the
+that `signoff run --record` wrote in the release run. `runs/release-1.3.rst`
+gives the outline's derivation, the layout runs, the flat-timing miss of
+the first top on it and its fix, and the release run with its
+before-and-after table against release 1.2. `doc/top_phy_pins.csv` is the
 PHY pin order that `make top-report` writes from the routed top, and
 `doc/integration.rst` is the integration guide.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 mends the following defects. Each has a run of the project's
-own benches that fails on the release 1.1 RTL and passes on release 1.2's
-(`runs/release-1.2.rst`, section 1).
+Release 1.3 is a new layout of both levels from release 1.2's RTL, on a
+lane outline that meets the 62% utilization target. Release 1.2's RTL adds
+1,529 synthesized cells to the lane (a PRBS15 register beside each pin's
+PRBS31 register in both pattern generators, and the `EDC_FAIL_WORDS`
+counter), and on the frozen RTL's outline of 127.44 by 95.58 um its routed
+cells filled 65.3% of the core (signoff-lane-13). The locked limits now set
+the lane's die area at most 13,100 um2 with a sign-off goal of at most 62%
+utilization (routed cells over core), and the top's die area at most
+270,000 um2.
 
-| Defect | Module | Release | Run |
-|---|---|---|---|
-| A LOOP pass counted SWEEP_DRAIN from its last command, not its last token, so its start token flushed words in flight | `pce_ca_gen` | 1.0, 1.1 | top `loop_drain` |
-| READ_DELAY written during a test lost or repeated tokens in flight | `pce_token_delay` | 1.0, 1.1 | top `read_delay_change` |
-| PRBS15 words, and PRBS31 after PRBS15, were wrong after a change of CTRL.PATTERN | `pce_pattern_gen` | 1.0, 1.1 | top `pattern_change` |
-| A start token's flush that met a TX reset set STATUS.TX_DROP | `pce_tx_fifo` | 1.0, 1.1 | top `tx_drop`, lane `tx_drop` |
-| Write tokens in the first core cycles of a TX reset were lost without TX_DROP | `pce_tx_fifo` | 1.1 | lane `tx_drop` |
-
-| Item | Release 1.2 |
+| Item | Release 1.3 |
 |---|---|
-| Commit | fbe3dd5 (run) |
-| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (09:08 to 10:17, 1 h 9 min; the target exits 0) |
-| Lane | SIGNOFF PASS (signoff-lane-13); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
-| Top | SIGNOFF PASS (signoff-top-11); not applicable: frozen, antenna, rebuilt, faults, record |
+| Lane outline | 131.76 x 99.09 um, sized from release 1.2's routed cells (7,639 um2) at 62% with about 2% of cell area to spare (set in `flow/lane/config.tcl`, derived in specification section 5.1) |
+| Floorplan check | the band of a placed lane's utilization ends at 62% (`flow/lane/targets.tcl`), and the lane skew report's at 62% too |
+| Top | lane pitch 143.424 um, channels 11.664 um, die 1,150 x 230 um; a 29th column of VDD straps and bump points at x = 1,130 um |
+| Lane flow budget | `phy_dly` and `phy_vref` repaired to 400 ps in the flow, 100 ps tighter than sign-off's 300 ps, since the first top on the new lane missed flat timing by 1.4 ps on lane 0's `phy_dly[4]` (top-019) |
+| Commit | 2f8f297 (run) |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (16:01 to 17:08, 1 h 7 min; the target exits 0) |
+| Lane | SIGNOFF PASS (signoff-lane-14); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
+| Top | SIGNOFF PASS (signoff-top-12); not applicable: frozen, antenna, rebuilt, faults, record |
 | Own checks | flow gate, scan flush, four-state reset, equivalence (both levels), lane skew, flat timing, top report, PHY skew, Vt mix, static drop sum: all pass |
-| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top` after `make signoff`: 37 s, both folders checked (14 and 13 files with their manifests), each manifest naming commit fbe3dd5 with one path dirty (`runs/signoff.csv`, written by `--record`) and its run with SIGNOFF PASS |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top HANDOFF_RELEASE=1.3` after `make signoff`: 39 s, both folders checked (14 and 13 files with their manifests), each manifest naming commit 2f8f297 with two paths dirty (`runs/signoff.csv`, written by `--record`, and `doc/top_phy_pins.csv`, written by `make top-report`) and its run with SIGNOFF PASS |
 
 `make handoff` writes one folder per level under
-`build/handoff/release-1.2/`, each with a `manifest.txt` that names the
+`build/handoff/release-1.3/`, each with a `manifest.txt` that names the
 commit, the sign-off run with its verdict, and a SHA-256 checksum of every
-file. Nothing in them is committed. A chip that took release 1.0 or 1.1
-takes every view of both levels again: the lane's outline and pins are
-unchanged, but both netlists and layouts are new.
+file. Nothing in them is committed. A chip that took an earlier release
+takes every view of both levels again, and moves its PHY and CA slices and
+its bumps: the lane's outline and the position of every lane pin, the
+top's outline, its port positions (`doc/top_phy_pins.csv`) and its VDD
+straps are new.
 
 | File | `pce_lane` | `pce_top` |
 |---|---|---|
@@ -131,15 +139,32 @@ What was not run or is an estimate:
 - One set of RC rules serves the slow and the fast corner, so one SPEF
   serves both.
 - The kit has no LVS deck: LVS traced the metal to the cells' pins and
-  extracted no device. DRC ran on 36 of the lane's 130 windows and 516
-  of the top's 2,576.
+  extracted no device. DRC ran on 36 of the lane's 140 windows and 529
+  of the top's 2,645.
 - Static drop is static, with ideal supplies at the bump points of the top
   and at the lane's M6 pin shapes; glitch power is left out.
 - Equivalence and sign-off's netlist comparison hold `scan_en` and
   `scan_mode` at 0; the scan chains are checked by the project's own scan
   simulation.
-- The PHY clocks were simulated at exactly 1.000 ns only (interface
-  specification, section 5).
+- The project's benches run the PHY clocks at exactly 1.000 ns. The
+  tolerance of 0.2% in interface specification section 5 was not simulated
+  by a committed bench.
+- The WRITE rates of interface specification section 4.3 at `WRITE_LEAD`
+  16 and 63 follow from the rule stated there, not from a committed run.
+
+## Release 1.2
+
+Release 1.2 mended the following defects. Each has a run of the project's
+own benches that fails on the release 1.1 RTL and passes on release 1.2's
+(`runs/release-1.2.rst`, section 1). Release 1.3 keeps this RTL.
+
+| Defect | Module | Release | Run |
+|---|---|---|---|
+| A LOOP pass counted SWEEP_DRAIN from its last command, not its last token, so its start token flushed words in flight | `pce_ca_gen` | 1.0, 1.1 | top `loop_drain` |
+| READ_DELAY written during a test lost or repeated tokens in flight | `pce_token_delay` | 1.0, 1.1 | top `read_delay_change` |
+| PRBS15 words, and PRBS31 after PRBS15, were wrong after a change of CTRL.PATTERN | `pce_pattern_gen` | 1.0, 1.1 | top `pattern_change` |
+| A start token's flush that met a TX reset set STATUS.TX_DROP | `pce_tx_fifo` | 1.0, 1.1 | top `tx_drop`, lane `tx_drop` |
+| Write tokens in the first core cycles of a TX reset were lost without TX_DROP | `pce_tx_fifo` | 1.1 | lane `tx_drop` |
 
 ## ECO scripts outside the build
 
@@ -157,27 +182,28 @@ do not apply to release 1.2, which has no ECO configuration.
 
 ## Open items
 
-- Lane utilization: release 1.2's RTL adds 1,529 synthesized cells to the
-  lane (a PRBS15 register beside each pin's PRBS31 register in both
-  pattern generators, and the `EDC_FAIL_WORDS` counter), and the routed
-  cells fill 65.7% of the core without fill against the 62% target. The
-  outline was kept, because the lane's die area goal (12,181 um2, a locked
-  limit) and its pins and the top's floorplan rest on it.
-- Thin margins at the top: +0.85 ps of hold on the TX window's early side at `tx_data_5[19]` (func SS), set by the lane's launch skew (release 1.0: +3.1 ps), and +3.0 ps of flat setup on clk_core at SS. Both are positive at every corner.
-- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-13, signoff-top-11). Each is of a class with its reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin counter's clock gate open in every cycle, top 92 the header reloaded while idle, top 100 the vector SRAM write block, top 109 the reset value of lane 5's write generator count); the numbers moved with the changed sources.
+- Thin margins: +2.8 ps of hold at the top on the TX window's early side
+  at `tx_data_4[288]` (func SS), set by the lane's launch skew, which the
+  top cannot mend since its PHY port buffers are kept from repair; +3.1 ps
+  of hold in the lane (shift FF); and 633.9 ps of the 640 ps `clk_core`
+  insertion budget at the lane registers (SS), which leaves the chip 6.1 ps
+  of tree ahead of the engine's port if it counts the budget from its own
+  root (integration guide, section 3.2). All are positive at every corner.
+- Lane utilization 61.37% against 62%: the outline leaves 78 um2 of cell
+  area (1%) for a later change of the lane.
+- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-14, signoff-top-12). Each is of a class with its reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin counter's clock gate open in every cycle, top 92 the header reloaded while idle, top 100 the vector SRAM write block, top 109 the reset value of lane 5's write generator count).
 - A start token's flush that finds the TX FIFO full outside a TX reset is
   lost without a status bit. No bench fills the FIFO that far, and the
   case was not tested.
-- The sustained WRITE rates of interface section 4.3 come from simulation
-  at the ports and are not a proven bound.
+- The sustained WRITE rates of interface section 4.3 at `WRITE_LEAD` 0 and
+  4 come from simulation at the ports and are not a proven bound.
 
 ## RTL changes since the freeze
 
-The RTL was frozen at commit cc8cfa8 for release 1.0. Release 1.2 changes
-it for the five defects above and takes in release 1.1's register and
-`tx_room` fix (commit dc88a9a, with the reasons in its message). The
-lane's outline was fixed from the frozen RTL's cells at 61.9% of its core
-and is kept (section Open items).
+The RTL was frozen at commit cc8cfa8 for release 1.0. Release 1.2 changed
+it for the five defects above and took in release 1.1's register and
+`tx_room` fix (commit dc88a9a, with the reasons in its message). Release
+1.3 changes no RTL.
 
 ## Building
 
@@ -188,10 +214,10 @@ lane's views:
     make flow LEVEL=top      # the top, with the lanes as hardened blocks
     make signoff             # both levels through sign-off and the project's own checks
 
-`make signoff` took 1 hour 9 minutes from an empty `build/` in the release 1.2
+`make signoff` took 1 hour 7 minutes from an empty `build/` in the release 1.3
 run. After it,
 
-    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.2
+    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.3
     make image LEVEL=lane                                    # layout pictures into doc/images
     make image LEVEL=top
 
@@ -221,10 +247,11 @@ build and the equivalence check of each level, and ends with a line `N
 passed, N failed`. The function checks run side by side beside the flows,
 and each early sign-off beside the later stages of its level, so CI takes
 about as long as the top's function checks. A clean clone of commit
-fbe3dd5 with an empty HOME ran `.ci/run` in 18 min 26 s and ended `16
-passed, 0 failed` (top function checks 1,103 s), with the release run of
-`make signoff` beside it; later commits change the README, records,
-documents and pictures only.
+2f8f297 with an empty HOME ran `.ci/run` in 19 min 14 s and ended `16
+passed, 0 failed` (top function checks 1,150 s), after the release run of
+`make signoff`; later commits change the README, records, documents,
+pictures, the generated pin order file and the hand-off's default release
+name only.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

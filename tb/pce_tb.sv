@@ -2,7 +2,7 @@
 // pce_tb.sv  Self-checking testbench of pce_top
 // ============================================================================
 
-`timescale 1ns/1ps
+`timescale 1ns/10fs
 
 module pce_tb;
 

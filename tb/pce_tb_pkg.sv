@@ -146,6 +146,7 @@ package pce_tb_pkg;
 
   // ---------------------------------------------------------------- CA slice state
   real         ca_slot_ns     = 1.0;
+  real         ca_slot_start  = 0.0;   // a PHY slot starts at ca_slot_start + k * ca_slot_ns
   real         ca_core_period = 0.7407;
   bit          ca_check       = 0;
   bit          ca_stall_en    = 0;

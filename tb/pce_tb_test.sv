@@ -991,6 +991,83 @@ package pce_tb_test_pkg;
       if (worst < 1000) fail($sformatf("read throughput %0d words per 1000 rx_clk cycles", worst));
     endtask
 
+    // ---------------------------------------------------------------- write rate
+    // Sustained WRITE rate at the CA pins (interface specification, section
+    // 4.3): ca_ready in every PHY slot, all eight lanes enabled, OP 1 and 800
+    // accesses, counted from the first WRITE to the 793rd, that is over 99
+    // whole groups of eight. The PHY slots start at a random point of the
+    // nanosecond, drawn after the lanes' clock phases. As the first run of a
+    // simulation, +slot_start_ps=N and +wd_phases_ps=P0,...,P7 set those
+    // phases instead. +lead=N runs one WRITE_LEAD, otherwise 0, 4, 16 and 63
+    // run in turn, each held to its row of the table.
+    // From WRITE_LEAD 14 up a group of eight WRITEs takes WRITE_LEAD + 5 or
+    // + 6 cycles. The margin of 0.01 covers the take times' picosecond steps.
+    function automatic void write_rate_row(input int lead, output real low, output real high);
+      low  = 0.0;
+      high = 1.0e9;
+      if (lead == 0) low = 702.0;
+      if (lead == 4) low = 648.0;
+      if (lead >= 14) begin
+        low  = 8000.0 / ((lead + 6) * core_period) - 0.01;
+        high = 8000.0 / ((lead + 5) * core_period) + 0.01;
+      end
+    endfunction
+
+    task automatic run_write_rate();
+      int    leads[$];
+      int    lead;
+      int    slot_ps;
+      string phases;
+      ca_slot_start = 0.001 * $urandom_range(999, 0);
+      if ($value$plusargs("slot_start_ps=%d", slot_ps)) ca_slot_start = 0.001 * slot_ps;
+      if ($value$plusargs("wd_phases_ps=%s", phases)) begin
+        int l;
+        int first;
+        l     = 0;
+        first = 0;
+        for (int i = 0; i <= phases.len(); i++) begin
+          if (i == phases.len() || phases[i] == ",") begin
+            if (l < lane_count) wd_phase_ns[l] = 0.001 * phases.substr(first, i - 1).atoi();
+            l++;
+            first = i + 1;
+          end
+        end
+        if (l != lane_count) fail($sformatf("+wd_phases_ps gives %0d phases for %0d lanes", l, lane_count));
+      end
+      $display("PHY slots start at %0.3f ns", ca_slot_start);
+      for (int l = 0; l < lane_count; l++) $display("lane %0d: clk_wd phase %0.3f ns", l, wd_phase_ns[l]);
+
+      if ($value$plusargs("lead=%d", lead)) leads.push_back(lead);
+      else leads = '{0, 4, 16, 63};
+      power_up();
+      set_all_lanes(PAT_PRBS31, 1, 1, 1, 1);
+      foreach (leads[i]) begin
+        test_t t;
+        real   span;
+        real   rate;
+        real   low;
+        real   high;
+        t            = default_test();
+        t.op         = 2'd1;
+        t.count      = 800;
+        t.write_lead = 6'(leads[i]);
+        t.addr       = 24'h300000 + 24'(i) * 24'h001000;
+        ca_take_ns.delete();
+        run_test(t);
+        if (ca_take_ns.size() < 793) begin
+          fail($sformatf("WRITE_LEAD %0d: %0d WRITEs taken, 793 needed", leads[i], ca_take_ns.size()));
+          continue;
+        end
+        span = ca_take_ns[792] - ca_take_ns[0];
+        rate = 792.0 * 1000.0 * ca_slot_ns / span;
+        $display("FIGURE write_rate_lead%0d %0.1f", leads[i], rate);
+        write_rate_row(leads[i], low, high);
+        if (rate < low || rate > high) begin
+          fail($sformatf("WRITE_LEAD %0d: %0.1f WRITEs per 1000 PHY slots, outside its row", leads[i], rate));
+        end
+      end
+    endtask
+
     // ---------------------------------------------------------------- patterns
     task automatic run_patterns();
       test_t t;
@@ -1566,7 +1643,8 @@ package pce_tb_test_pkg;
       repeat (20) @(posedge vif.clk_core);
       start_test(t);
       while (ca_taken < 1) @(posedge vif.clk_core);
-      first_read = ($floor(ca_last_take / ca_slot_ns) + 1.0) * ca_slot_ns + read_latency_ns[2];
+      first_read = ($floor((ca_last_take - ca_slot_start) / ca_slot_ns) + 1.0) * ca_slot_ns + ca_slot_start +
+                   read_latency_ns[2];
       while ($realtime < first_read - 9.0) @(posedge vif.rx_clk[2]);
       release_cycle = rx_cycle[2];
       hold_until[2] = release_cycle + 9;
@@ -2113,6 +2191,7 @@ package pce_tb_test_pkg;
         "read_delay_change": run_read_delay_change();
         "pattern_change":    run_pattern_change();
         "tx_drop":           run_tx_drop();
+        "write_rate":        run_write_rate();
         default:             fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -18,7 +18,7 @@ module pce_ca_slice
   int     stall_left = 0;
 
   function automatic longint slot_of(input real t);
-    return longint'($floor(t / ca_slot_ns));
+    return longint'($floor((t - ca_slot_start) / ca_slot_ns));
   endfunction
 
   function automatic bit more_expected();

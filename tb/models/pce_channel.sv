@@ -59,7 +59,7 @@ module pce_channel
       if (ca_data[39:36] == 4'd1) begin
         read_t r;
         // data follows the command's PHY slot, so back-to-back reads stay back to back
-        r.slot_end = ($floor($realtime / ca_slot_ns) + 1.0) * ca_slot_ns;
+        r.slot_end = ($floor(($realtime - ca_slot_start) / ca_slot_ns) + 1.0) * ca_slot_ns + ca_slot_start;
         r.addr     = ca_data[ADDR_BITS-1:0];
         reads.push_back(r);
         reads_due[LANE] = reads.size();

@@ -26,7 +26,7 @@ STAGES := floorplan pdn place cts route eco finish
 HANDOFF ?=
 
 .PHONY: signoff ci check-flow check-flow-case all synth flow $(STAGES) check-floorplan check-floorplan-case early clean FORCE \
-        views gds image skew skew-case
+        views gds image skew skew-case write-rate write-rate-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -352,6 +352,37 @@ reset-sim-case: $(CELL_MODELS)
 	if ( $(call reset_sim_run,$$files,$(OWNSIM_DIR)/reset_case) ); then \
 	  echo "the reset simulation passed RTL with a reset removed"; exit 1; \
 	else echo "the reset simulation failed RTL with a reset removed, as it must"; fi
+
+# ---------------------------------------------------------------- WRITE rate
+# The top bench's write_rate run, once per draw of the lanes' clk_wd phases
+# and the PHY slot start (draws 1 to RATE_SETS), against interface section
+# 4.3. write-rate-case passes only when a TX FIFO that drops tx_room one
+# entry early fails it. Run with -j, each simulation takes SIM_THREADS.
+RATE_DIR    = build/ownsims/write_rate
+RATE_SETS  ?= 1000
+RATE_CSV   ?= runs/write_rate.csv
+RATE_BENCH  = -f rtl/top/files.f -f tb/pce_tb.f
+RATE_INPUTS = $(shell cat rtl/lane/files.f rtl/top/files.f tb/pce_tb.f) tests/cases
+RATE_LOGS   = $(foreach set,$(shell seq 1 $(RATE_SETS)),$(RATE_DIR)/set_$(set).log)
+
+$(RATE_DIR)/set_%.log: $(CELL_MODELS) $(RATE_INPUTS)
+	@mkdir -p $(dir $@)
+	@$(call SIM_RTL_RUN,pce_tb,$(CELL_MODELS),-f rtl/lane/files.f $(RATE_BENCH),+test=write_rate +phase=$* +period_ns=0.7407) \
+	  > $@.part 2>&1; mv $@.part $@
+
+write-rate: $(RATE_LOGS)
+	@python3 scripts/write_rate.py --output $(RATE_CSV) $(RATE_LOGS)
+
+write-rate-case: $(CELL_MODELS)
+	@mkdir -p $(RATE_DIR)/case
+	@sed "s#used <= 4'(ENTRIES/2)#used <= 4'(ENTRIES/2 - 1)#" rtl/lane/pce_tx_fifo.sv > $(RATE_DIR)/case/pce_tx_fifo.sv
+	@cmp -s rtl/lane/pce_tx_fifo.sv $(RATE_DIR)/case/pce_tx_fifo.sv && { echo "the TX FIFO's room line was not found"; exit 1; } || true
+	@sed "s#^rtl/lane/pce_tx_fifo.sv#$(RATE_DIR)/case/pce_tx_fifo.sv#" rtl/lane/files.f > $(RATE_DIR)/case/files.f
+	@$(call SIM_RTL_RUN,pce_tb,$(CELL_MODELS),-f $(RATE_DIR)/case/files.f $(RATE_BENCH),+test=write_rate +phase=1 +period_ns=0.7407) \
+	  > $(RATE_DIR)/case/set_1.log 2>&1 || true
+	@if python3 scripts/write_rate.py --output $(RATE_DIR)/case/rates.csv $(RATE_DIR)/case/set_1.log; then \
+	  echo "the WRITE rate check passed a TX FIFO that drops its room early"; exit 1; \
+	else echo "the WRITE rate check failed a TX FIFO that drops its room early, as it must"; fi
 
 # ---------------------------------------------------------------- flow result gate
 # Placement, supplies, routing, router markers and slack of a stage, held

@@ -57,6 +57,10 @@ collect() {
 step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
 
+# The WRITE rate table of interface section 4.3, on eight draws of phases
+step write_rate      make -j 4 write-rate RATE_SETS=8 RATE_CSV=build/ci/write_rate.csv
+step write_rate_case make write-rate-case
+
 # The function checks build their own simulators and run beside the flows,
 # the two levels side by side at four jobs each, with address randomization
 # off. With it on,

@@ -506,20 +506,24 @@ From ``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate: a group
 of eight WRITEs takes ``WRITE_LEAD`` + 5 cycles at best, and one cycle more
 when its first WRITE, freed by the lead, waits for the next ``ca_ready``.
 Below 14, ``tx_room`` also holds write tokens back, by an amount that depends
-on the phase of each lane's ``clk_wd`` against ``clk_core``. The table gives
-the sustained WRITE rate with ``ca_ready`` in every PHY slot and all eight
-lanes enabled. The rows for ``WRITE_LEAD`` 0 and 4 were measured in
-simulation at the ports over several sets of ``clk_wd`` phases. The rows for
+on the phase of each lane's ``clk_wd`` against ``clk_core`` and on where the
+PHY slots fall against ``clk_core``. The table gives the sustained WRITE rate
+with ``ca_ready`` in every PHY slot and all eight lanes enabled. The rows for
 16 and 63 follow from the rule above, between eight WRITEs per
-``WRITE_LEAD`` + 6 and per ``WRITE_LEAD`` + 5 cycles of 0.7407 ns, and hold
-for every phase of ``ca_ready`` within its slot.
+``WRITE_LEAD`` + 6 and per ``WRITE_LEAD`` + 5 cycles of ``clk_core``, and
+hold for every phase of ``ca_ready`` within its slot. The rows for 0 and 4
+are lower bounds only. Above them the rate depends on the phases of the
+``clk_wd`` clocks and of the PHY slots, and for some phases it reaches one
+WRITE in every slot. These two bounds are not derived. They lie below the
+lowest rates that simulation at the ports gave over 1,000 random draws of
+those phases.
 
 ==============  ==========================================
 WRITE_LEAD      WRITEs per 1,000 PHY slots
 ==============  ==========================================
-0               702 to 720
-4               648 to 672
-16              491 to 514
+0               at least 702
+4               at least 648
+16              490 to 515
 63              156 to 159
 ==============  ==========================================
 

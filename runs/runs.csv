@@ -75,3 +75,6 @@ top-020,2026-12-23,c1b15a9,top,finish,,,,8.9,0.0,2.8,0,0,"top on lane-012: flow 
 signoff-top-slack-4,2026-12-23,c1b15a9,top,signoff,,,,8.9,0.0,2.8,0,0,"--only parasitics,slack on top-020: 36 of 36"
 signoff-lane-14,2026-12-23,2f8f297,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"release 1.3: make signoff from a clean clone, SIGNOFF PASS, 27 passed; utilization_pct 61.372 (goal at most 62), die 13,056 um2 (at most 13,100); drop 0.67 / 0.68%; power 25.51 mW"
 signoff-top-12,2026-12-23,2f8f297,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"release 1.3: make signoff from a clean clone, SIGNOFF PASS, 29 passed, and every own check passes (make signoff exits 0, 16:01 to 17:08); die 1,150 x 230 um; drop 1.29 / 1.42%, sum with the lane 1.960 / 2.099%; flat clk_core +13.0 ps SS; hand-off of both levels in 39 s"
+write-rate-1,2026-12-23,02b741f,top,bench,,,,,,,,,"make -j5 write-rate, 1,000 draws of clk_wd phases and PHY slot start, all pass; lowest 708.6 / 654.8 / 514.3 / 158.8 WRITEs per 1000 slots at WRITE_LEAD 0 / 4 / 16 / 63 (runs/write_rate.csv)"
+signoff-lane-15,2026-12-23,43c8b1e,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"make signoff from a clean clone after the top bench's clock fix (19:51 to 21:19, exits 0), SIGNOFF PASS, 27 passed; every figure equal to signoff-lane-14"
+signoff-top-13,2026-12-23,43c8b1e,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"same run, SIGNOFF PASS, 29 passed, every own check passes; layout figures equal to signoff-top-12; bench at the exact 0.7407 ns clock: stop_cycles 7 (was 6, goal at most 7), power 345.93 mW (was 345.99)"

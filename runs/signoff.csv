@@ -43,8 +43,8 @@ lane_eco1,wire_length_um,296995
 top,bench_cycles,1515
 top,bench_errors,0
 top,bench_rx_words_per_kcycle,1000
-top,bench_stop_cycles,6
-top,bench_traffic_end_ns,1161
+top,bench_stop_cycles,7
+top,bench_traffic_end_ns,1162
 top,bench_traffic_start_ns,40
 top,cell_area_um2,7936.91
 top,core_area_um2,261256
@@ -55,7 +55,7 @@ top,hold_slack_ns,0.002759
 top,max_delays_ns,1.5
 top,multicycles,-1
 top,period_ns,0.7407
-top,power_mw,345.994
+top,power_mw,345.928
 top,setup_slack_ns,0.008867
 top,synth_cells,30084
 top,timed_endpoints,52286

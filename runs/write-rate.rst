@@ -1,0 +1,111 @@
+.. ============================================================================
+.. write-rate.rst  WRITE rates of interface section 4.3 over 1,000 draws
+.. ============================================================================
+
+=====================================================
+WRITE rate at the CA pins: run write-rate-1
+=====================================================
+
+1. Cause
+========
+
+Interface section 4.3 gave the sustained WRITE rate at ``WRITE_LEAD`` 0 and
+4 as ranges (702 to 720 and 648 to 672) measured over a few sets of
+``clk_wd`` phases, with no committed run behind them. Further sets of
+phases gave rates above the upper figures, so the ranges did not hold for
+every phase. The rows for 16 and 63 were derived from the rule of section
+4.3, but the row for 16 (491 to 514) was rounded inwards and left out the
+rule's own upper value of 514.3.
+
+Reading the bench for this showed that its ``clk_core`` did not run at
+0.7407 ns. The top bench had a time precision of 1 ps, so the half period
+of 0.37035 ns was rounded to 0.370 ns and the clock ran at 740.0 ps, 0.1%
+fast. Every earlier figure of the top bench came from that clock.
+
+2. Fix
+======
+
+Commit 02b741f gives the top bench a 10 fs precision, so that ``clk_core``
+runs at 0.7407 ns, and adds the write_rate run. That run takes the
+conditions of section 4.3: ``ca_ready`` once in every PHY slot, all eight
+lanes enabled, OP 1 and ``TEST_COUNT`` 800, with the rate counted from the
+first WRITE to the 793rd, that is over 99 whole groups of eight. It runs
+``WRITE_LEAD`` 0, 4, 16 and 63 in turn from one power-up, checks every write
+word at the channels, and holds each rate to its row. Each draw sets the
+eight ``clk_wd`` phases and the start of the PHY slots at random, in steps
+of 1 ps. Commit 6653d1e adds ``make write-rate``, one simulation per draw,
+and a faulty case. Section 4.3 now gives the rows for 0 and 4 as lower
+bounds, says that the rate above them depends on the phases, and gives the
+rule's range for 16 and 63 rounded outwards.
+
+3. Results
+==========
+
+Run write-rate-1 is ``make -j5 write-rate`` (RATE_SETS 1,000) on the bench
+of 02b741f, 19:26 to 19:40, with every draw passing. The rates of every draw
+are in the committed table ``runs/write_rate.csv``, which the run wrote. The
+following table gives the lowest and highest rate at each ``WRITE_LEAD``.
+
+==============  ==========  ==========  =============================
+WRITE_LEAD      Lowest      Highest     Specification, section 4.3
+==============  ==========  ==========  =============================
+0               708.6       1,000.2     at least 702
+4               654.8       1,000.2     at least 648
+16              514.3       514.3       490 to 515
+63              158.8       158.8       156 to 159
+==============  ==========  ==========  =============================
+
+Most draws lie close to the lowest rate. At ``WRITE_LEAD`` 0, 990 of the
+1,000 draws gave 700 to 720 and eight gave 990 or more, close to one WRITE in
+every slot. At 4, 977 gave 650 to 680 and six gave 990 or more. The figure of
+1,000.2 comes from the window, which starts and ends inside a slot, so that
+792 WRITEs at one per slot can span a little less than 792 ns. At 16 and 63
+every group of eight WRITEs took ``WRITE_LEAD`` + 5 cycles in every draw, the
+upper end of the rule's range. No draw set ``STATUS.TX_DROP`` or lost a
+write word.
+
+The faulty case (``make write-rate-case``) raises ``tx_room`` only at three
+entries or fewer in use, one entry too few, in a copy of the TX FIFO. Its
+draw gave 653.6 and 603.1 at ``WRITE_LEAD`` 0 and 4, and the check failed
+it, as it must. The check also fails a log that lacks a rate, a phase or
+the bench's verdict (tried on a cut log).
+
+With the exact clock the twelve sign-off entries of the top bench still
+pass in both simulators. The stop run's ``stop_cycles`` rose from 6 to 7,
+which is the goal's limit of 7 (section 4 of the testbench description
+explains the figure as an upper bound).
+
+4. Sign-off at the exact clock
+==============================
+
+The bench's clock fix changes what sign-off simulates, so both levels were
+signed off again: ``make signoff NUM_THREADS=4 SIGNOFF_JOBS=10
+SIGNOFF_ARGS=--record`` in a clean clone of 43c8b1e, ``build/`` empty, 19:51
+to 21:19, exits 0. The lane ends SIGNOFF PASS with 27 checks passed
+(signoff-lane-15) and the top SIGNOFF PASS with 29 (signoff-top-13). Every
+project check passes, and ``make handoff`` checked both folders (51 s). The
+layouts repeat those of release 1.3, and every layout, timing, drop, skew
+and Vt figure equals that of signoff-lane-14 and signoff-top-12. The
+figures that come from the top bench changed as follows.
+
+=========================================  ================  ================
+Figure                                     signoff-top-12    signoff-top-13
+=========================================  ================  ================
+``clk_core`` in the bench                  740.0 ps          740.7 ps
+``stop_cycles`` (goal at most 7)           6                 7
+End of the workload window                 1,161 ns          1,162 ns
+Power, workload, TT                        345.99 mW         345.93 mW
+Bench simulator time, twelve runs          16.2 s            19.7 s
+Mutants caught, all / control              96.7 / 85%        96.7 / 85%
+Coverage, lines / branches                 99.7 / 98.1%      99.7 / 98.1%
+=========================================  ================  ================
+
+The survivors are the same (top 16, 92, 100 and 109, lane 29).
+
+5. Open
+=======
+
+The bounds for ``WRITE_LEAD`` 0 and 4 are not derived for every phase. They
+rest on 1,000 random draws, and a draw of phases that the run did not try
+can give a lower rate. The draws keep every PHY clock at exactly 1.000 ns
+and ``ca_ready`` in every slot.

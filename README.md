@@ -21,11 +21,13 @@ for the lane).
 **Release 1.3 is the signed-off release.** It lays out both levels again
 on a lane outline sized for the RTL of release 1.2, so that the lane meets
 its 62% utilization target (section Release 1.3). The RTL is release 1.2's.
-One `make signoff` from a clean clone of commit 2f8f297, with `build/`
+One `make signoff` from a clean clone of commit 43c8b1e, with `build/`
 empty, ends **SIGNOFF PASS** at `lane` and at `top`, and every one of the
-project's own checks passes. Commits after 2f8f297 change the README,
-records, documents, pictures, the generated pin order file and the
-hand-off's default release name only.
+project's own checks passes. Commit 43c8b1e holds release 1.3's RTL and
+flow (first signed off at 2f8f297, with the same layouts), a top testbench
+whose `clk_core` now runs at exactly 0.7407 ns instead of 740.0 ps, and its
+new write_rate run (`runs/write-rate.rst`). Commits after 43c8b1e change
+the README, records and documents only.
 
 Release 1.2 (commit fbe3dd5, signed off on the earlier outline of 127.44 by
 95.58 um), release 1.0 (commit 2190781) and release 1.1 (its ECO, run at
@@ -33,20 +35,20 @@ commit 8baf983) are superseded; their records are `runs/release-1.2.rst`,
 `runs/release-1.0.rst` and `runs/eco1.rst`.
 
 The table gives the targets against the measured results of release 1.3.
-Every figure comes from the release run of commit 2f8f297: the sign-off
-runs signoff-lane-14 and signoff-top-12 and the own checks of the same
+Every figure comes from the run of commit 43c8b1e: the sign-off runs
+signoff-lane-15 and signoff-top-13 and the own checks of the same
 `make signoff` (lane skew report, flat timing, top report, PHY skew, Vt
 mix, static drop sum). Figures that rest on the SRAMs' typical-only models
 are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-14 |
-| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-12 |
-| Lane placed instances | about 34,000 | 43,037 placed, 34,469 synthesized cells | signoff-lane-14 |
-| Lane outline | at most 13,100 um2 | 131.76 x 99.09 um (13,056.1 um2), core 129.6 x 96.93 um (12,562.1 um2) | signoff-lane-14 |
-| Lane utilization, routed cells over core | at most 62% | 61.37% (7,709.7 um2 of cells without fill); 61.7% with taps in the lane skew report | signoff-lane-14 (goals), lane skew report |
-| Lane setup / hold, every mode and corner | 0 ps | +19.3 ps (func SS, TX launch to `tx_data[178]`) / +3.1 ps (shift FF, TX FIFO to launch register) | signoff-lane-14 |
+| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-15 |
+| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-13 |
+| Lane placed instances | about 34,000 | 43,037 placed, 34,469 synthesized cells | signoff-lane-15 |
+| Lane outline | at most 13,100 um2 | 131.76 x 99.09 um (13,056.1 um2), core 129.6 x 96.93 um (12,562.1 um2) | signoff-lane-15 |
+| Lane utilization, routed cells over core | at most 62% | 61.37% (7,709.7 um2 of cells without fill); 61.7% with taps in the lane skew report | signoff-lane-15 (goals), lane skew report |
+| Lane setup / hold, every mode and corner | 0 ps | +19.3 ps (func SS, TX launch to `tx_data[178]`) / +3.1 ps (shift FF, TX FIFO to launch register) | signoff-lane-15 |
 | TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +19.5 / +19.2 ps | lane skew report |
 | TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -25.6 to -7.1 ps | lane skew report |
 | clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 114.8 / 5.7 ps | lane skew report |
@@ -54,29 +56,30 @@ are estimates.
 | RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 5.0 / 24.4 ps | lane skew report |
 | clk_core in the lane: insertion / skew | 250 / 60 ps | 200.4 / 13.4 ps | lane skew report |
 | Gray pointer bit spread | 500 ps | 52.6 ps (TX read pointer) | lane skew report |
-| Lane static drop, VDD / VSS | 1% | 0.67% / 0.68% | signoff-lane-14 |
+| Lane static drop, VDD / VSS | 1% | 0.67% / 0.68% | signoff-lane-15 |
 | Lane M6 tracks left to the top | a third, 516 of 1,548 | 516 | floorplan check |
-| Top own placed instances | about 30,000 | 52,648 placed, including 5,280 PHY port buffers, the clock trees and repair; 30,084 synthesized cells | signoff-top-12 |
-| Top outline / own cell area | at most 270,000 um2 | 1,150 x 230 um (264,500 um2), 7,936.9 um2 without fill, decap and taps | signoff-top-12 |
-| Top setup / hold, every mode and corner | 0 ps | +8.9 ps (func SS, TX window late side at `tx_data_0[178]`) / +2.8 ps (func SS, TX window early side at `tx_data_4[288]`); +19.4 / +5.6 ps at FF | signoff-top-12 |
+| Top own placed instances | about 30,000 | 52,648 placed, including 5,280 PHY port buffers, the clock trees and repair; 30,084 synthesized cells | signoff-top-13 |
+| Top outline / own cell area | at most 270,000 um2 | 1,150 x 230 um (264,500 um2), 7,936.9 um2 without fill, decap and taps | signoff-top-13 |
+| Top setup / hold, every mode and corner | 0 ps | +8.9 ps (func SS, TX window late side at `tx_data_0[178]`) / +2.8 ps (func SS, TX window early side at `tx_data_4[288]`); +19.4 / +5.6 ps at FF | signoff-top-13 |
 | clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 633.9 / 38.6 ps | top report |
 | Channels between lanes | 12 um | 11.664 um | top report |
 | Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -29.6 to -9.6 ps (every lane within 0.1 ps of it) | PHY skew report |
 | Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 23.5 ps (lane 7) / 5.0 ps (every lane) | PHY skew report |
 | Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 325.0 ps / 142.4 ps | PHY skew report |
-| Top static drop, VDD / VSS | 2% | 1.29% / 1.42% (estimate: SRAM power as stated) | signoff-top-12 |
-| Static drop, lane and top added, VDD / VSS | 3% | 1.960% / 2.099% | ir-drop sum of signoff-lane-14 and signoff-top-12 |
+| Top static drop, VDD / VSS | 2% | 1.29% / 1.42% (estimate: SRAM power as stated) | signoff-top-13 |
+| Static drop, lane and top added, VDD / VSS | 3% | 1.960% / 2.098% | ir-drop sum of signoff-lane-15 and signoff-top-13 |
 | SLVT share: lane / top's own cells / whole block | 35% | 10.6% / 14.0% / 11.1% | Vt mix |
 | Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +13.0 ps setup (SS), +5.8 ps hold (FF) | flat timing |
 | Flat timing, shift | 0 ps | scan_clk hold +17.7 ps (SS), +5.8 ps (FF) | flat timing |
-| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-14, signoff-top-12, make equivalence |
+| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-15, signoff-top-13, make equivalence |
 | Scan chains shift and capture / reset in four states | all | lane 8 chains, 11,879 scan flops; top 68 chains, 103,591; every control output known after reset | scan-sim, reset-sim |
-| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-14, signoff-top-12 |
-| Stop on first fail | 7 core cycles | 6 | signoff-top-12 (goals) |
-| Bench run time, all runs of one bench | under 40 s | top 16.2 s, lane 2.0 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-12, signoff-lane-14 |
-| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-14, signoff-top-12 |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-14, signoff-top-12 |
-| Power, workload, TT | none given | lane 25.51 mW; top 346.0 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-14, signoff-top-12 |
+| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-15, signoff-top-13 |
+| Stop on first fail | 7 core cycles | 7, an upper bound that counts the RX FIFO crossing | signoff-top-13 (goals) |
+| Bench run time, all runs of one bench | under 40 s | top 19.7 s, lane 1.9 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-13, signoff-lane-15 |
+| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-15, signoff-top-13 |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-15, signoff-top-13 |
+| Sustained WRITE rate, ca_ready in every slot, eight lanes (interface section 4.3) | at least 702 / 648 at WRITE_LEAD 0 / 4; 490 to 515 at 16; 156 to 159 at 63 | lowest 708.6 / 654.8 / 514.3 / 158.8 over 1,000 draws of phases | write-rate-1 |
+| Power, workload, TT | none given | lane 25.51 mW; top 345.9 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-15, signoff-top-13 |
 
 The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the figures
 that `signoff run --record` wrote in the release run. `runs/release-1.3.rst`
@@ -104,12 +107,12 @@ utilization (routed cells over core), and the top's die area at most
 | Floorplan check | the band of a placed lane's utilization ends at 62% (`flow/lane/targets.tcl`), and the lane skew report's at 62% too |
 | Top | lane pitch 143.424 um, channels 11.664 um, die 1,150 x 230 um; a 29th column of VDD straps and bump points at x = 1,130 um |
 | Lane flow budget | `phy_dly` and `phy_vref` repaired to 400 ps in the flow, 100 ps tighter than sign-off's 300 ps, since the first top on the new lane missed flat timing by 1.4 ps on lane 0's `phy_dly[4]` (top-019) |
-| Commit | 2f8f297 (run) |
-| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty (16:01 to 17:08, 1 h 7 min; the target exits 0) |
-| Lane | SIGNOFF PASS (signoff-lane-14); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
-| Top | SIGNOFF PASS (signoff-top-12); not applicable: frozen, antenna, rebuilt, faults, record |
+| Commit | 2f8f297 (first run, signoff-lane-14 and signoff-top-12); 43c8b1e (run again with the top bench's clock fixed) |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone, `build/` empty; at 2f8f297 16:01 to 17:08, at 43c8b1e 19:51 to 21:19; the target exits 0 both times, and the second run repeats every layout figure of the first |
+| Lane | SIGNOFF PASS (signoff-lane-15); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
+| Top | SIGNOFF PASS (signoff-top-13); not applicable: frozen, antenna, rebuilt, faults, record |
 | Own checks | flow gate, scan flush, four-state reset, equivalence (both levels), lane skew, flat timing, top report, PHY skew, Vt mix, static drop sum: all pass |
-| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top HANDOFF_RELEASE=1.3` after `make signoff`: 39 s, both folders checked (14 and 13 files with their manifests), each manifest naming commit 2f8f297 with two paths dirty (`runs/signoff.csv`, written by `--record`, and `doc/top_phy_pins.csv`, written by `make top-report`) and its run with SIGNOFF PASS |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top HANDOFF_RELEASE=1.3` after `make signoff`: 39 s, both folders checked (14 and 13 files with their manifests), each manifest naming its commit and run with SIGNOFF PASS; at 43c8b1e 51 s, with one path dirty (`runs/signoff.csv`, written by `--record`) |
 
 `make handoff` writes one folder per level under
 `build/handoff/release-1.3/`, each with a `manifest.txt` that names the
@@ -149,8 +152,9 @@ What was not run or is an estimate:
 - The project's benches run the PHY clocks at exactly 1.000 ns. The
   tolerance of 0.2% in interface specification section 5 was not simulated
   by a committed bench.
-- The WRITE rates of interface specification section 4.3 at `WRITE_LEAD`
-  16 and 63 follow from the rule stated there, not from a committed run.
+- Before 43c8b1e the top testbench ran `clk_core` at 740.0 ps, since its
+  1 ps precision rounded the half period. Every earlier top bench figure
+  comes from that clock.
 
 ## Release 1.2
 
@@ -191,12 +195,17 @@ do not apply to release 1.2, which has no ECO configuration.
   root (integration guide, section 3.2). All are positive at every corner.
 - Lane utilization 61.37% against 62%: the outline leaves 78 um2 of cell
   area (1%) for a later change of the lane.
-- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-14, signoff-top-12). Each is of a class with its reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin counter's clock gate open in every cycle, top 92 the header reloaded while idle, top 100 the vector SRAM write block, top 109 the reset value of lane 5's write generator count).
+- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-15, signoff-top-13). Each is of a class with its reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin counter's clock gate open in every cycle, top 92 the header reloaded while idle, top 100 the vector SRAM write block, top 109 the reset value of lane 5's write generator count).
 - A start token's flush that finds the TX FIFO full outside a TX reset is
   lost without a status bit. No bench fills the FIFO that far, and the
   case was not tested.
-- The sustained WRITE rates of interface section 4.3 at `WRITE_LEAD` 0 and
-  4 come from simulation at the ports and are not a proven bound.
+- The lower bounds of the WRITE rate at `WRITE_LEAD` 0 and 4 (interface
+  section 4.3) are not derived. They lie 6.6 and 6.8 below the lowest rates
+  of 1,000 random draws of the `clk_wd` phases and PHY slot start
+  (write-rate-1, `make write-rate`), and a draw not tried can be lower.
+- The stop run's figure is 7 core cycles at the exact clock, which is the
+  limit of 7 (signoff-top-13). The figure counts the RX FIFO crossing and
+  is an upper bound, so the specified latency can be lower.
 
 ## RTL changes since the freeze
 
@@ -215,7 +224,7 @@ lane's views:
     make signoff             # both levels through sign-off and the project's own checks
 
 `make signoff` took 1 hour 7 minutes from an empty `build/` in the release 1.3
-run. After it,
+run, and 1 hour 28 minutes at 43c8b1e. After it,
 
     make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.3
     make image LEVEL=lane                                    # layout pictures into doc/images
@@ -224,7 +233,7 @@ run. After it,
 `build/` holds every product, and nothing in it is committed. The project's
 own checks are `make check-floorplan`, `check-flow`, `skew`, `scan-sim`,
 `reset-sim`, `equivalence`, `flat-timing`, `top-report`, `phy-skew`,
-`vt-mix`, `ir-drop` and `handoff-check`, each with a `-case` target that
+`vt-mix`, `ir-drop`, `write-rate` and `handoff-check`, each with a `-case` target that
 shows it failing on a faulty input (`handoff-case` for the hand-off).
 
 ## Tools
@@ -239,7 +248,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest.
 
     scripts/ci.sh
 
-It runs the locked-limit comparison, the reference model's tests,
+It runs the locked-limit comparison, the reference model's tests, the
+top bench's write_rate run on eight draws of phases and its faulty case,
 sign-off's design, bench, coverage and mutant checks at both levels, the
 flow at full size through routing at each level, the floorplan and scan
 check, early sign-off of each placed level, the flow result gate of each
@@ -247,11 +257,9 @@ build and the equivalence check of each level, and ends with a line `N
 passed, N failed`. The function checks run side by side beside the flows,
 and each early sign-off beside the later stages of its level, so CI takes
 about as long as the top's function checks. A clean clone of commit
-2f8f297 with an empty HOME ran `.ci/run` in 19 min 14 s and ended `16
-passed, 0 failed` (top function checks 1,150 s), after the release run of
-`make signoff`; later commits change the README, records, documents,
-pictures, the generated pin order file and the hand-off's default release
-name only.
+4d59b9a with an empty HOME ran `.ci/run` in 22 min 16 s and ended `18
+passed, 0 failed` (top function checks 1,320 s), after the run of `make
+signoff` at 43c8b1e; later commits change the README only.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

@@ -487,7 +487,8 @@ chains of at most 2,140 flops, and the two engines draw an estimated
 ==============
 
 ``signoff/pending`` is empty. Both levels end SIGNOFF PASS in the release
-run (signoff-lane-14 and signoff-top-12), and every own check passes. What
+run (signoff-lane-14 and signoff-top-12) and again at commit 43c8b1e
+(signoff-lane-15 and signoff-top-13), and every own check passes. What
 the chip should still know is given in the following table.
 
 =================================  ==========================================  ==============================================
@@ -513,4 +514,8 @@ SRAM models                        typical-only views with a 10% derate        e
                                                                                touches an SRAM is an estimate (section 9)
 DRC coverage                       529 of 2,645 top windows, 36 of 140 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
+TX FIFO, small ``WRITE_LEAD``      pointer crossings of up to 431 ps forward   write tokens overfill the TX FIFO at
+                                   and 204 ps back in the routed lane at SS    ``WRITE_LEAD`` 0 to 2 (``STATUS.TX_DROP``);
+                                   (the constraints allow 500 ps)              write tests must use 4 or more until the
+                                                                               design is corrected (interface section 4.3)
 =================================  ==========================================  ==============================================

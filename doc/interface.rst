@@ -515,8 +515,8 @@ hold for every phase of ``ca_ready`` within its slot. The rows for 0 and 4
 are lower bounds only. Above them the rate depends on the phases of the
 ``clk_wd`` clocks and of the PHY slots, and for some phases it reaches one
 WRITE in every slot. These two bounds are not derived. They lie below the
-lowest rates that simulation at the ports gave over 1,000 random draws of
-those phases.
+lowest rates that simulation of the RTL at the ports gave over 1,000 random
+draws of those phases, in which no ``clk_wd`` edge met a ``clk_core`` edge.
 
 ==============  ==========================================
 WRITE_LEAD      WRITEs per 1,000 PHY slots
@@ -526,6 +526,15 @@ WRITE_LEAD      WRITEs per 1,000 PHY slots
 16              490 to 515
 63              156 to 159
 ==============  ==========================================
+
+The rows for 0 and 4 hold for the RTL with no delay on the TX FIFO's pointer
+crossings. The routed lane's pointer crossings take up to 431 ps from
+``clk_core`` to ``clk_wd`` and 204 ps back at the slow corner, each with the
+capturing flop's setup time, which lowers
+the rate at ``WRITE_LEAD`` 4 to about 651. At ``WRITE_LEAD`` 0 to 2 those
+delays let write tokens overfill the TX FIFO, which drops them and sets
+``STATUS.TX_DROP``. Until the design is corrected, a write test must use a
+``WRITE_LEAD`` of at least 4.
 
 When a read token and a write token are due on ``bc_*`` in one cycle, the read
 token goes first and the write token waits one cycle. Start tokens and

@@ -78,3 +78,4 @@ signoff-top-12,2026-12-23,2f8f297,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"rel
 write-rate-1,2026-12-23,02b741f,top,bench,,,,,,,,,"make -j5 write-rate, 1,000 draws of clk_wd phases and PHY slot start, all pass; lowest 708.6 / 654.8 / 514.3 / 158.8 WRITEs per 1000 slots at WRITE_LEAD 0 / 4 / 16 / 63 (runs/write_rate.csv)"
 signoff-lane-15,2026-12-23,43c8b1e,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"make signoff from a clean clone after the top bench's clock fix (19:51 to 21:19, exits 0), SIGNOFF PASS, 27 passed; every figure equal to signoff-lane-14"
 signoff-top-13,2026-12-23,43c8b1e,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"same run, SIGNOFF PASS, 29 passed, every own check passes; layout figures equal to signoff-top-12; bench at the exact 0.7407 ns clock: stop_cycles 7 (was 6, goal at most 7), power 345.93 mW (was 345.99)"
+write-rate-delay-1,2026-12-23,4d59b9a,lane,bench,,,,,,,,,"write_rate on a scratch TX FIFO with pointer crossing delays (0.43 / 0.19 ns from the routed lane at SS): write tokens dropped (TX_DROP) at WRITE_LEAD 0 to 2 in 6 of 6 draws, none at 3 and 4 in 24; at 0.50 / 0.25 drops at 3 in 19 of 24, none at 4; open defect"

@@ -102,10 +102,69 @@ Coverage, lines / branches                 99.7 / 98.1%      99.7 / 98.1%
 
 The survivors are the same (top 16, 92, 100 and 109, lane 29).
 
-5. Open
+5. Pointer crossing delays: run write-rate-delay-1
+==================================================
+
+The write_rate run and its 1,000 draws simulate the RTL, in which a
+pointer change reaches the other clock's synchronizer at once. The routed
+lane was timed at the slow corner (SPEF of signoff-lane-15) from each TX
+FIFO pointer register to the first flop of its synchronizer, as the
+following table gives.
+
+=======================================  ============  ========  ========
+Crossing                                 Data arrival  Setup     Sum
+=======================================  ============  ========  ========
+``write_gray`` to ``clk_wd`` (bit 0)     412.8 ps      18.4 ps   431.3 ps
+``read_gray`` to ``clk_core`` (bit 3)    172.3 ps      31.4 ps   203.7 ps
+=======================================  ============  ========  ========
+
+The constraints bound each crossing to 500 ps and sign-off meets that. Run
+write-rate-delay-1 repeated the write_rate run on a scratch copy of the TX
+FIFO whose pointers reach their synchronizers through a delay (an
+``assign #`` on ``write_gray`` and ``read_gray``), with the rest of the RTL
+and the bench unchanged. The scratch copy is not committed. The following
+table gives its results, each over the draws 1 to 6 or 101 to 124 of
+``+phase``.
+
+===============  ===========  ====================================================
+Delays, ns       WRITE_LEAD   Result
+===============  ===========  ====================================================
+0.43 / 0.19      0, 1, 2      write tokens dropped in 6 of 6 draws each, ``TX_DROP`` set
+0.43 / 0.19      3            no loss in 24 draws
+0.43 / 0.19      4            no loss in 24 draws, lowest rate 651.2
+0.50 / 0.25      3            write tokens dropped in 19 of 24 draws
+0.50 / 0.25      4            no loss in 24 draws, rate 635.3 to 641.4 (below 648)
+0.50 / 0.25      6, 8, 12     no loss in 12 draws each
+0.30 / 0.15      0            write tokens dropped in 6 of 6 draws
+0.20 / 0.10      0            no loss in 6 draws, rate 683.2 to 693.0 (below 702)
+0.10 / 0.10      0            no loss in 6 draws, rate 691.2 to 698.4 (below 702)
+===============  ===========  ====================================================
+
+This is a defect of the design. At ``WRITE_LEAD`` 0 to 2 the write tokens
+run ahead of the WRITEs by less than the time that their words spend
+between the token and the FIFO's reader, so the eight-token lead does not
+bound the FIFO's fill, and ``tx_room`` reacts too late once the crossings
+take a few hundred picoseconds. The comment on the lead in ``pce_ca_gen``
+assumes that the lead cannot fill the FIFO. Interface section 4.3 now says
+that a write test must use a ``WRITE_LEAD`` of at least 4 until the design
+is corrected, and that the table's rows for 0 and 4 hold for the RTL only.
+Candidate corrections are a tighter bound on the pointer crossings, a
+``tx_room`` that counts the write tokens still on their way to the FIFO, or
+a floor on the lead that the CA generator applies. Each needs a new layout
+and sign-off, which this run did not reach.
+
+A cycle model of the token loop, written outside the repository and not
+reviewed in full, gave sustained rates of 702.0 at ``WRITE_LEAD`` 0 and
+645.5 at 4 for ``clk_wd`` edges that meet ``clk_core`` edges exactly, a
+phase that the random draws of 1 ps steps never hit. The bench's limit of
+648 at ``WRITE_LEAD`` 4 is therefore above a rate that the RTL can give.
+
+6. Open
 =======
 
 The bounds for ``WRITE_LEAD`` 0 and 4 are not derived for every phase. They
-rest on 1,000 random draws, and a draw of phases that the run did not try
-can give a lower rate. The draws keep every PHY clock at exactly 1.000 ns
-and ``ca_ready`` in every slot.
+rest on 1,000 random draws of the RTL, and a draw of phases that the run
+did not try can give a lower rate (section 5). With the routed lane's
+crossing delays the TX FIFO drops write tokens at ``WRITE_LEAD`` 0 to 2, a
+defect that is not corrected (section 5). The draws keep every PHY clock
+at exactly 1.000 ns and ``ca_ready`` in every slot.

@@ -27,7 +27,9 @@ project's own checks passes. Commit 43c8b1e holds release 1.3's RTL and
 flow (first signed off at 2f8f297, with the same layouts), a top testbench
 whose `clk_core` now runs at exactly 0.7407 ns instead of 740.0 ps, and its
 new write_rate run (`runs/write-rate.rst`). Commits after 43c8b1e change
-the README, records and documents only.
+the README, records and documents only. Those documents record a defect found after
+the run (section Open items): at `WRITE_LEAD` 0 to 2 the routed lane can
+drop write tokens, and a write test must use 4 or more.
 
 Release 1.2 (commit fbe3dd5, signed off on the earlier outline of 127.44 by
 95.58 um), release 1.0 (commit 2190781) and release 1.1 (its ECO, run at
@@ -78,7 +80,7 @@ are estimates.
 | Bench run time, all runs of one bench | under 40 s | top 19.7 s, lane 1.9 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-13, signoff-lane-15 |
 | Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-15, signoff-top-13 |
 | Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-15, signoff-top-13 |
-| Sustained WRITE rate, ca_ready in every slot, eight lanes (interface section 4.3) | at least 702 / 648 at WRITE_LEAD 0 / 4; 490 to 515 at 16; 156 to 159 at 63 | lowest 708.6 / 654.8 / 514.3 / 158.8 over 1,000 draws of phases | write-rate-1 |
+| Sustained WRITE rate, ca_ready in every slot, eight lanes (interface section 4.3) | at least 702 / 648 at WRITE_LEAD 0 / 4 (RTL); 490 to 515 at 16; 156 to 159 at 63 | RTL: lowest 708.6 / 654.8 / 514.3 / 158.8 over 1,000 draws of phases; with the routed lane's crossing delays, tokens dropped at WRITE_LEAD 0 to 2 (open defect) | write-rate-1, write-rate-delay-1 |
 | Power, workload, TT | none given | lane 25.51 mW; top 345.9 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-15, signoff-top-13 |
 
 The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the figures
@@ -186,6 +188,15 @@ do not apply to release 1.2, which has no ECO configuration.
 
 ## Open items
 
+- Defect, not corrected: at `WRITE_LEAD` 0 to 2 write tokens overfill the
+  TX FIFO once its pointer crossings take the routed lane's slow-corner
+  delays (431 ps forward, 204 ps back, within the constraints' 500 ps), and
+  the lane drops them with `STATUS.TX_DROP` (run write-rate-delay-1 on a
+  delayed copy of the TX FIFO, `runs/write-rate.rst` section 5). The RTL
+  bench, which has no crossing delay, does not show it. Interface section
+  4.3 tells a write test to use a `WRITE_LEAD` of at least 4 until the
+  design is corrected, which needs an RTL or constraint change and a new
+  layout and sign-off.
 - Thin margins: +2.8 ps of hold at the top on the TX window's early side
   at `tx_data_4[288]` (func SS), set by the lane's launch skew, which the
   top cannot mend since its PHY port buffers are kept from repair; +3.1 ps
@@ -200,9 +211,13 @@ do not apply to release 1.2, which has no ECO configuration.
   lost without a status bit. No bench fills the FIFO that far, and the
   case was not tested.
 - The lower bounds of the WRITE rate at `WRITE_LEAD` 0 and 4 (interface
-  section 4.3) are not derived. They lie 6.6 and 6.8 below the lowest rates
-  of 1,000 random draws of the `clk_wd` phases and PHY slot start
-  (write-rate-1, `make write-rate`), and a draw not tried can be lower.
+  section 4.3) are not derived and hold for the RTL only. They lie 6.6 and
+  6.8 below the lowest rates of 1,000 random draws of the `clk_wd` phases
+  and PHY slot start (write-rate-1, `make write-rate`). A cycle model of
+  the token loop, outside the repository and not reviewed in full, gave
+  645.5 at `WRITE_LEAD` 4 for `clk_wd` edges that meet `clk_core` edges,
+  below the bench's limit of 648; with the routed lane's crossing delays the
+  rate at 4 was about 651 (0.43 / 0.19 ns) and 635 to 641 (0.50 / 0.25 ns).
 - The stop run's figure is 7 core cycles at the exact clock, which is the
   limit of 7 (signoff-top-13). The figure counts the RX FIFO crossing and
   is an upper bound, so the specified latency can be lower.

@@ -123,17 +123,18 @@ write-rate-delay-1 repeated the write_rate run on a scratch copy of the TX
 FIFO whose pointers reach their synchronizers through a delay (an
 ``assign #`` on ``write_gray`` and ``read_gray``), with the rest of the RTL
 and the bench unchanged. The scratch copy is not committed. The following
-table gives its results, each over the draws 1 to 6 or 101 to 124 of
-``+phase``.
+table gives its results, over the draws 1 to 6, 101 to 124 and 201 to 400
+of ``+phase``.
 
 ===============  ===========  ====================================================
 Delays, ns       WRITE_LEAD   Result
 ===============  ===========  ====================================================
 0.43 / 0.19      0, 1, 2      write tokens dropped in 6 of 6 draws each, ``TX_DROP`` set
 0.43 / 0.19      3            no loss in 24 draws
-0.43 / 0.19      4            no loss in 24 draws, lowest rate 651.2
+0.43 / 0.19      4            no loss in 224 draws, lowest rate 651.2
 0.50 / 0.25      3            write tokens dropped in 19 of 24 draws
-0.50 / 0.25      4            no loss in 24 draws, rate 635.3 to 641.4 (below 648)
+0.50 / 0.25      4            no loss in 224 draws, lowest rate 632.3 (below 648 in 212)
+0.60 / 0.30      4            no loss in 24 draws, every rate below 648
 0.50 / 0.25      6, 8, 12     no loss in 12 draws each
 0.30 / 0.15      0            write tokens dropped in 6 of 6 draws
 0.20 / 0.10      0            no loss in 6 draws, rate 683.2 to 693.0 (below 702)

@@ -217,7 +217,8 @@ do not apply to release 1.2, which has no ECO configuration.
   the token loop, outside the repository and not reviewed in full, gave
   645.5 at `WRITE_LEAD` 4 for `clk_wd` edges that meet `clk_core` edges,
   below the bench's limit of 648; with the routed lane's crossing delays the
-  rate at 4 was about 651 (0.43 / 0.19 ns) and 635 to 641 (0.50 / 0.25 ns).
+  lowest rate at 4 was 651.2 (0.43 / 0.19 ns) and 632.3 (0.50 / 0.25 ns) over
+  224 draws each, with no write token lost.
 - The stop run's figure is 7 core cycles at the exact clock, which is the
   limit of 7 (signoff-top-13). The figure counts the RX FIFO crossing and
   is an upper bound, so the specified latency can be lower.

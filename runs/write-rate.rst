@@ -158,7 +158,13 @@ A cycle model of the token loop, written outside the repository and not
 reviewed in full, gave sustained rates of 702.0 at ``WRITE_LEAD`` 0 and
 645.5 at 4 for ``clk_wd`` edges that meet ``clk_core`` edges exactly, a
 phase that the random draws of 1 ps steps never hit. The bench's limit of
-648 at ``WRITE_LEAD`` 4 is therefore above a rate that the RTL can give.
+648 at ``WRITE_LEAD`` 4 is therefore above a rate that the RTL can give. The
+same model reached 702.0 at ``WRITE_LEAD`` 0 with no edges meeting, so a
+window of 792 WRITEs can read below the bench's limit of 702 there. With
+one more cycle in each pointer synchronizer, which is a crossing delay of
+about one period each way and well beyond the routed lane's, the model
+dropped write tokens at ``WRITE_LEAD`` 4 as well. The rule of at least 4
+therefore rests on the delays of this table, up to 0.60 / 0.30 ns.
 
 6. Open
 =======

@@ -195,7 +195,9 @@ do not apply to release 1.2, which has no ECO configuration.
   delayed copy of the TX FIFO, `runs/write-rate.rst` section 5). The RTL
   bench, which has no crossing delay, does not show it. Interface section
   4.3 tells a write test to use a `WRITE_LEAD` of at least 4 until the
-  design is corrected, which needs an RTL or constraint change and a new
+  design is corrected (no loss at 4 was seen up to 0.60 / 0.30 ns of
+  crossing delay; a model with a whole extra synchronizer cycle each way
+  dropped tokens at 4 too), which needs an RTL or constraint change and a new
   layout and sign-off.
 - Thin margins: +2.8 ps of hold at the top on the TX window's early side
   at `tx_data_4[288]` (func SS), set by the lane's launch skew, which the

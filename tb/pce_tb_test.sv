@@ -999,14 +999,16 @@ package pce_tb_test_pkg;
     // nanosecond, drawn after the lanes' clock phases. As the first run of a
     // simulation, +slot_start_ps=N and +wd_phases_ps=P0,...,P7 set those
     // phases instead. +lead=N runs one WRITE_LEAD, otherwise 0, 4, 16 and 63
-    // run in turn, each held to its row of the table.
-    // From WRITE_LEAD 14 up a group of eight WRITEs takes WRITE_LEAD + 5 or
-    // + 6 cycles. The margin of 0.01 covers the take times' picosecond steps.
+    // run in turn, each held to its row of the table. The rows hold with and
+    // without the TX FIFO's pointer crossings delayed (make write-rate
+    // RATE_CROSS). From WRITE_LEAD 14 up a group of eight WRITEs takes
+    // WRITE_LEAD + 5 or + 6 cycles. The margin of 0.01 covers the take
+    // times' picosecond steps.
     function automatic void write_rate_row(input int lead, output real low, output real high);
       low  = 0.0;
       high = 1.0e9;
-      if (lead == 0) low = 702.0;
-      if (lead == 4) low = 648.0;
+      if (lead == 0) low = 530.0;
+      if (lead == 4) low = 530.0;
       if (lead >= 14) begin
         low  = 8000.0 / ((lead + 6) * core_period) - 0.01;
         high = 8000.0 / ((lead + 5) * core_period) + 0.01;
@@ -1065,6 +1067,39 @@ package pce_tb_test_pkg;
         if (rate < low || rate > high) begin
           fail($sformatf("WRITE_LEAD %0d: %0.1f WRITEs per 1000 PHY slots, outside its row", leads[i], rate));
         end
+      end
+    endtask
+
+    // ---------------------------------------------------------------- FIFO crossings
+    // OP 2 (400 WRITEs, then 400 READs of the same addresses) at WRITE_LEAD
+    // 0 to 3 with ca_ready in every PHY slot and all eight lanes enabled,
+    // from one power-up. Lane l runs pattern l mod 5 with DBI, EDC
+    // (EDC_DELAY l mod 4) and LOG_EN. Every WRITE's word must leave on
+    // tx_data in access order, every read word must compare, and
+    // STATUS.TX_DROP and OVERRUN stay clear (check_all). The RTL's
+    // pointer crossings take no time; make write-cross also binds
+    // tb/pce_tb_cross.sv, which delays them as routed wires do, and
+    // tb/pce_tb_room.sv, which checks the token timing that the TX FIFO's
+    // bound rests on (interface specification, section 4.3).
+    task automatic run_write_cross();
+      power_up();
+      for (int l = 0; l < lane_count; l++) set_lane(l, l % 5, 1, 1, l % 4, 1);
+      for (int lead = 0; lead < 4; lead++) begin
+        test_t t;
+        real   rate;
+        t            = default_test();
+        t.op         = 2'd2;
+        t.count      = 400;
+        t.write_lead = 6'(lead);
+        t.addr       = 24'h340000 + 24'(lead) * 24'h001000;
+        ca_take_ns.delete();
+        run_test(t);
+        if (ca_take_ns.size() < 393) begin
+          fail($sformatf("WRITE_LEAD %0d: %0d WRITEs taken, 393 needed", lead, ca_take_ns.size()));
+          continue;
+        end
+        rate = 392.0 * 1000.0 * ca_slot_ns / (ca_take_ns[392] - ca_take_ns[0]);
+        $display("FIGURE write_cross_lead%0d %0.1f", lead, rate);
       end
     endtask
 
@@ -2192,6 +2227,7 @@ package pce_tb_test_pkg;
         "pattern_change":    run_pattern_change();
         "tx_drop":           run_tx_drop();
         "write_rate":        run_write_rate();
+        "write_cross":       run_write_cross();
         default:             fail($sformatf("unknown test %s", name));
       endcase
     endtask

@@ -27,6 +27,21 @@ package pce_pkg;
   // ---------------------------------------------------------------- broadcast bus
   localparam int BC_BITS = VEC_BITS + ADDR_BITS;
 
+  // ---------------------------------------------------------------- TX flow control
+  // A lane's TX FIFO holds TX_ENTRIES words. Its tx_room is high while the
+  // words it has counted (entries in use as its writer sees them, the word
+  // at push and the token at push_next) are at most TX_ROOM_WORDS. A token
+  // granted in cycle g is a lane's push_next in cycle g + 4, and the grant
+  // in cycle g sees tx_room as the lane set it at edge g - 2 (the top's room
+  // relay and room_ok registers), so that tx_room leaves out the tokens
+  // granted in the TX_ROOM_WINDOW cycles before g. The top grants a token
+  // only while at most TX_ENTRIES - 1 - TX_ROOM_WORDS were granted in those
+  // cycles, so no push finds the FIFO full (interface specification,
+  // section 4.3).
+  localparam int TX_ENTRIES     = 8;
+  localparam int TX_ROOM_WORDS  = 4;
+  localparam int TX_ROOM_WINDOW = 6;
+
   typedef enum logic [1:0] {
     BC_CONFIG = 2'd0,
     BC_READ   = 2'd1,

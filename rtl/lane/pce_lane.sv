@@ -385,6 +385,7 @@ module pce_lane
     .core_reset  (core_reset),
     .tx_reset    (core_tx_reset),
     .scan_en     (scan_en),
+    .push_next   (write_token | start_flush),
     .push        (tx_push),
     .push_flush  (tx_push_flush),
     .push_word   (tx_push_word),

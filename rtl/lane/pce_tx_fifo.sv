@@ -10,6 +10,7 @@ module pce_tx_fifo
   input  logic                 core_reset,
   input  logic                 tx_reset,
   input  logic                 scan_en,
+  input  logic                 push_next,
   input  logic                 push,
   input  logic                 push_flush,
   input  logic [WORD_BITS-1:0] push_word,
@@ -26,7 +27,7 @@ module pce_tx_fifo
   output logic                 reset_flush
 );
 
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = TX_ENTRIES;
 
   // ================================================================ write side
   logic               hold;
@@ -110,11 +111,19 @@ module pce_tx_fifo
     end
   end
 
+  // Room counts every word that this lane already knows of: the entries in
+  // use as the writer sees them, the word at push and the token at
+  // push_next, one cycle before its push. Tokens granted later are counted
+  // by the top (pce_pkg, TX flow control).
+  logic [4:0] counted;
+
+  assign counted = 5'(used) + 5'(push) + 5'(push_next);
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       room <= 1'b0;
     end else begin
-      room <= fifo_open & (used <= 4'(ENTRIES/2));
+      room <= fifo_open & (counted <= 5'(TX_ROOM_WORDS));
     end
   end
 

@@ -63,9 +63,9 @@ module pce_ca_gen
   localparam logic [3:0] CA_READ  = 4'd1;
   localparam logic [3:0] CA_WRITE = 4'd2;
 
-  // Write tokens may run this far ahead of their accepted WRITEs. WRITEs
-  // follow the channel's command rate, as does the TX FIFO's drain, so the
-  // lead can cover five cycles at full rate without filling the FIFO.
+  // Write tokens may run this far ahead of their accepted WRITEs. The TX
+  // FIFOs' fill is bounded by room_ok and the grant window below, not by
+  // this lead.
   localparam int WRITES_AHEAD = 8;
 
   // A pass's start token is on bc_* three cycles after its grant, and its
@@ -174,9 +174,10 @@ module pce_ca_gen
   logic                   write_accepted;
   logic                   write_generated;
   logic                   lead_done;
+  logic                   window_ok;
 
   assign write_req   = (state_q == S_ISSUE) & ~phase_read_q & ~token_done_q &
-                       ~halt_q & room_ok & (ahead_q != 4'(WRITES_AHEAD));
+                       ~halt_q & room_ok & window_ok & (ahead_q != 4'(WRITES_AHEAD));
   assign write_index = token_count_q[7:0];
   assign write_addr  = access_addr(walk_q, base_q, token_linear_q, token_position_q);
 
@@ -431,7 +432,35 @@ module pce_ca_gen
     end
   end
 
-  assign start_req  = (state_q == S_START);
+  // ---------------------------------------------------------------- TX flow control
+  // room_ok leaves out the tokens granted in the last TX_ROOM_WINDOW cycles
+  // (pce_pkg), which each put a word into every lane's TX FIFO, so a token
+  // is granted only while those number at most TX_ENTRIES - 1 -
+  // TX_ROOM_WORDS. A start token also puts a word (its flush) into each TX
+  // FIFO, so in a test with writes it waits as a write token does; in a
+  // test with reads only it does not, so that such a test runs while a TX
+  // side is in reset.
+  logic [TX_ROOM_WINDOW-1:0] granted_q;
+  logic [3:0]                granted_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      granted_q <= '0;
+    end else begin
+      granted_q <= {granted_q[TX_ROOM_WINDOW-2:0], write_grant | start_grant};
+    end
+  end
+
+  always_comb begin
+    granted_count = '0;
+    for (int k = 0; k < TX_ROOM_WINDOW; k++) begin
+      granted_count = granted_count + 4'(granted_q[k]);
+    end
+  end
+
+  assign window_ok = (granted_count <= 4'(TX_ENTRIES - 1 - TX_ROOM_WORDS));
+
+  assign start_req  = (state_q == S_START) & ((room_ok & window_ok) | (op_q == 2'd0));
   assign pass_done  = pass_end;
 
   // ---------------------------------------------------------------- status

@@ -26,7 +26,7 @@ STAGES := floorplan pdn place cts route eco finish
 HANDOFF ?=
 
 .PHONY: signoff ci check-flow check-flow-case all synth flow $(STAGES) check-floorplan check-floorplan-case early clean FORCE \
-        views gds image skew skew-case write-rate write-rate-case
+        views gds image skew skew-case write-rate write-rate-case write-cross write-cross-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -356,33 +356,77 @@ reset-sim-case: $(CELL_MODELS)
 # ---------------------------------------------------------------- WRITE rate
 # The top bench's write_rate run, once per draw of the lanes' clk_wd phases
 # and the PHY slot start (draws 1 to RATE_SETS), against interface section
-# 4.3. write-rate-case passes only when a TX FIFO that drops tx_room one
-# entry early fails it. Run with -j, each simulation takes SIM_THREADS.
+# 4.3. RATE_CROSS=F_B runs it with the lanes' TX FIFO pointer crossings
+# delayed by F ps to clk_wd and B ps back (tb/pce_tb_cross.sv), 0_0 without
+# the delays. write-rate-case passes only when a TX FIFO whose room ends
+# two words early fails it. Run with -j, each simulation takes SIM_THREADS.
 RATE_DIR    = build/ownsims/write_rate
 RATE_SETS  ?= 1000
+RATE_CROSS ?= 0_0
 RATE_CSV   ?= runs/write_rate.csv
-RATE_BENCH  = -f rtl/top/files.f -f tb/pce_tb.f
-RATE_INPUTS = $(shell cat rtl/lane/files.f rtl/top/files.f tb/pce_tb.f) tests/cases
-RATE_LOGS   = $(foreach set,$(shell seq 1 $(RATE_SETS)),$(RATE_DIR)/set_$(set).log)
+DESIGN_RTL  = -f rtl/lane/files.f -f rtl/top/files.f
+CROSS_FILES = tb/pce_tb_cross.sv tb/pce_tb_room.sv
+RATE_INPUTS = $(shell cat rtl/lane/files.f rtl/top/files.f tb/pce_tb.f) $(CROSS_FILES) tests/cases
+RATE_LOGS   = $(foreach set,$(shell seq 1 $(RATE_SETS)),$(RATE_DIR)/$(RATE_CROSS)/set_$(set).log)
 
-$(RATE_DIR)/set_%.log: $(CELL_MODELS) $(RATE_INPUTS)
+# $(1) test, $(2) log, $(3) design files, $(4) bench files beside tb/pce_tb.f:
+# one simulation of the top bench with the crossing delays that the log's
+# folder names
+define cross_run
+delay=$$(basename $$(dirname $(2))); set=$$(basename $(2) .log); \
+$(call SIM_RTL_RUN,pce_tb,$(CELL_MODELS),$(3) -f tb/pce_tb.f $(4),+test=$(1) +phase=$${set#set_} +period_ns=0.7407 +cross_fwd_ps=$${delay%_*} +cross_back_ps=$${delay#*_}) \
+  > $(2).part 2>&1; mv $(2).part $(2)
+endef
+
+$(RATE_DIR)/%.log: $(CELL_MODELS) $(RATE_INPUTS)
 	@mkdir -p $(dir $@)
-	@$(call SIM_RTL_RUN,pce_tb,$(CELL_MODELS),-f rtl/lane/files.f $(RATE_BENCH),+test=write_rate +phase=$* +period_ns=0.7407) \
-	  > $@.part 2>&1; mv $@.part $@
+	@$(call cross_run,write_rate,$@,$(DESIGN_RTL),$(if $(filter 0_0,$(RATE_CROSS)),,$(CROSS_FILES)))
 
 write-rate: $(RATE_LOGS)
 	@python3 scripts/write_rate.py --output $(RATE_CSV) $(RATE_LOGS)
 
 write-rate-case: $(CELL_MODELS)
-	@mkdir -p $(RATE_DIR)/case
-	@sed "s#used <= 4'(ENTRIES/2)#used <= 4'(ENTRIES/2 - 1)#" rtl/lane/pce_tx_fifo.sv > $(RATE_DIR)/case/pce_tx_fifo.sv
+	@mkdir -p $(RATE_DIR)/case/0_0
+	@sed "s#(counted <= 5'(TX_ROOM_WORDS))#(counted <= 5'(TX_ROOM_WORDS - 2))#" rtl/lane/pce_tx_fifo.sv > $(RATE_DIR)/case/pce_tx_fifo.sv
 	@cmp -s rtl/lane/pce_tx_fifo.sv $(RATE_DIR)/case/pce_tx_fifo.sv && { echo "the TX FIFO's room line was not found"; exit 1; } || true
 	@sed "s#^rtl/lane/pce_tx_fifo.sv#$(RATE_DIR)/case/pce_tx_fifo.sv#" rtl/lane/files.f > $(RATE_DIR)/case/files.f
-	@$(call SIM_RTL_RUN,pce_tb,$(CELL_MODELS),-f $(RATE_DIR)/case/files.f $(RATE_BENCH),+test=write_rate +phase=1 +period_ns=0.7407) \
-	  > $(RATE_DIR)/case/set_1.log 2>&1 || true
-	@if python3 scripts/write_rate.py --output $(RATE_DIR)/case/rates.csv $(RATE_DIR)/case/set_1.log; then \
-	  echo "the WRITE rate check passed a TX FIFO that drops its room early"; exit 1; \
-	else echo "the WRITE rate check failed a TX FIFO that drops its room early, as it must"; fi
+	@rm -f $(RATE_DIR)/case/0_0/set_1.log
+	@$(call cross_run,write_rate,$(RATE_DIR)/case/0_0/set_1.log,-f $(RATE_DIR)/case/files.f -f rtl/top/files.f)
+	@if python3 scripts/write_rate.py --output $(RATE_DIR)/case/rates.csv $(RATE_DIR)/case/0_0/set_1.log; then \
+	  echo "the WRITE rate check passed a TX FIFO whose room ends two words early"; exit 1; \
+	else echo "the WRITE rate check failed a TX FIFO whose room ends two words early, as it must"; fi
+
+# ---------------------------------------------------------------- FIFO crossings
+# The top bench's write_cross run (OP 2 at WRITE_LEAD 0 to 3, ca_ready in
+# every slot) with the lanes' TX FIFO pointer crossings delayed by each
+# F_B of CROSS_DELAYS (ps to clk_wd, ps back) and the TX flow control's
+# token timing checked (tb/pce_tb_room.sv), once per draw of phases (draws
+# 1 to CROSS_SETS). Every word must arrive, STATUS.TX_DROP stay clear and no
+# push find the TX FIFO full. write-cross-case passes only when a top that
+# ignores its grant window fails it.
+CROSS_DIR     = build/ownsims/write_cross
+CROSS_SETS   ?= 8
+CROSS_DELAYS ?= 0_0 431_204 500_500
+CROSS_CSV    ?= build/ownsims/write_cross/write_cross.csv
+CROSS_LOGS    = $(foreach delay,$(CROSS_DELAYS),$(foreach set,$(shell seq 1 $(CROSS_SETS)),$(CROSS_DIR)/$(delay)/set_$(set).log))
+
+$(CROSS_DIR)/%.log: $(CELL_MODELS) $(RATE_INPUTS)
+	@mkdir -p $(dir $@)
+	@$(call cross_run,write_cross,$@,$(DESIGN_RTL),$(CROSS_FILES))
+
+write-cross: $(CROSS_LOGS)
+	@python3 scripts/write_cross.py --output $(CROSS_CSV) $(CROSS_LOGS)
+
+write-cross-case: $(CELL_MODELS)
+	@mkdir -p $(CROSS_DIR)/case/500_500
+	@sed "s#^  assign window_ok = .*#  assign window_ok = 1'b1;#" rtl/top/pce_ca_gen.sv > $(CROSS_DIR)/case/pce_ca_gen.sv
+	@cmp -s rtl/top/pce_ca_gen.sv $(CROSS_DIR)/case/pce_ca_gen.sv && { echo "the grant window line was not found"; exit 1; } || true
+	@sed "s#^rtl/top/pce_ca_gen.sv#$(CROSS_DIR)/case/pce_ca_gen.sv#" rtl/top/files.f > $(CROSS_DIR)/case/top.f
+	@rm -f $(CROSS_DIR)/case/500_500/set_1.log
+	@$(call cross_run,write_cross,$(CROSS_DIR)/case/500_500/set_1.log,-f rtl/lane/files.f -f $(CROSS_DIR)/case/top.f,$(CROSS_FILES))
+	@if python3 scripts/write_cross.py --output $(CROSS_DIR)/case/cross.csv $(CROSS_DIR)/case/500_500/set_1.log; then \
+	  echo "the crossing check passed a top that ignores its grant window"; exit 1; \
+	else echo "the crossing check failed a top that ignores its grant window, as it must"; fi
 
 # ---------------------------------------------------------------- flow result gate
 # Placement, supplies, routing, router markers and slack of a stage, held

@@ -57,9 +57,16 @@ collect() {
 step lock          signoff lock
 step model_tests   python3 -m pytest -q tests
 
-# The WRITE rate table of interface section 4.3, on eight draws of phases
-step write_rate      make -j 4 write-rate RATE_SETS=8 RATE_CSV=build/ci/write_rate.csv
-step write_rate_case make write-rate-case
+# The WRITE rate table of interface section 4.3, on eight draws of phases,
+# without crossing delays and at the constraints' 500 ps bound
+step write_rate       make -j 4 write-rate RATE_SETS=8 RATE_CSV=build/ci/write_rate.csv
+step write_rate_500   make -j 4 write-rate RATE_SETS=8 RATE_CROSS=500_500 RATE_CSV=build/ci/write_rate_500.csv
+step write_rate_case  make write-rate-case
+
+# No write word lost at WRITE_LEAD 0 to 3 with the TX FIFO's pointer
+# crossings delayed, eight draws at each delay
+step write_cross      make -j 4 write-cross CROSS_SETS=8 CROSS_CSV=build/ci/write_cross.csv
+step write_cross_case make write-cross-case
 
 # The function checks build their own simulators and run beside the flows,
 # the two levels side by side at four jobs each, with address randomization

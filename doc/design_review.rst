@@ -30,9 +30,9 @@ of the top bench (``tb/pce_tb.sv``) or the lane bench (``tb/lane_tb.sv``).
        overflowed the token queue, and a held write token held every read
        token behind it.
      - high
-     - Only read tokens pass ``token_delay``. Write tokens go out at once and
-       are staged in the TX FIFO, the WRITE follows ``WRITE_LEAD`` cycles
-       later while every ``tx_room`` is high, and the PHY slice holds each
+     - Only read tokens pass ``token_delay``. Write tokens go out at once
+       while the TX FIFOs have room and are staged there, the WRITE follows
+       at least ``WRITE_LEAD`` cycles later, and the PHY slice holds each
        word until the write latency. A read token wins a tie on ``bc_*``.
      - Write-then-read bursts against a channel model with programmed write
        and read latency, at several ``clk_core`` to ``clk_wd`` phases (top ``+test=write_read``).

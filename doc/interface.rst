@@ -115,7 +115,7 @@ up_valid          out    1       core        upstream cycle valid
 up_kind           out    1       core        0 fail record, 1 register read response
 up_data           out    64      core        record or read data
 stop_fail         out    1       core        one-cycle pulse per failing entry, section 3.6
-tx_room           out    1       core        TX FIFO takes at least four more words
+tx_room           out    1       core        at most four TX FIFO words counted, 3.5
 rx_clk            in     1       -           read strobe clock from the PHY, 1.0 GHz
 rx_rst_n          in     1       async       RX reset, active low
 rx_valid          in     1       rx_clk      data word valid
@@ -249,8 +249,17 @@ core_rst_n rises   bc_* is taken from the 4th core cycle after the edge that
 Write words wait in the 8-entry TX FIFO. The TX side pops one entry per
 ``clk_wd`` cycle and launches it with ``tx_valid`` high on the next rising
 edge. In a cycle without a word ``tx_valid`` is low and ``tx_data`` keeps its
-last value. ``tx_room`` is high while the FIFO, as seen by the core side, has
-at least four free entries and the TX side is out of reset.
+last value.
+
+``tx_room`` is high while the TX side is out of reset and the words that the
+lane has counted are at most four: the entries in use as the core side sees
+them, the word being pushed and the write or start token one cycle before
+its push. The top grants a write token, and the start token of a test with
+writes, only while every enabled lane's ``tx_room`` is high two cycles
+before and it has granted at most three such tokens in the six cycles
+before, which the lane's count does not yet hold. No word therefore finds
+the FIFO full, whatever the pointer crossings take and whatever the phases
+and periods of ``clk_wd`` (*Kiwano-PCE specification*, section 3.4).
 
 A start token with bit 2 set queues a flush behind the words already in the
 FIFO. When it reaches the TX side, ``tx_flush`` is high for one cycle with
@@ -377,7 +386,8 @@ The following rules complete sections 3.2 to 3.7.
   leaves them clear.
 * ``STATUS.TX_DROP`` is set only by write tokens. Besides the TX reset of
   section 3.4, a write token that finds the TX FIFO full is dropped and sets
-  it. A dropped write token still advances the write generator, so that
+  it. Only a lane that ``LANE_EN`` leaves out can fill its FIFO, since the
+  top does not wait for its ``tx_room``. A dropped write token still advances the write generator, so that
   every later word keeps the pattern word of its own token.
 * After a TX reset the TX side raises ``tx_flush`` once. After a core reset
   alone it does not, because the top's next start token carries the flush.
@@ -501,40 +511,42 @@ token is broadcast at once, and its WRITE command follows no earlier than
 
 READs are taken as fast as ``ca_ready`` allows, one in every PHY slot when the
 CA slice is ready in each. WRITEs are slower, because write tokens run at
-most eight ahead of the WRITEs taken (section 4.8) and wait for ``tx_room``.
-From ``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate: a group
-of eight WRITEs takes ``WRITE_LEAD`` + 5 cycles at best, and one cycle more
+most eight ahead of the WRITEs taken (section 4.8) and wait for the TX FIFOs'
+room: a write token, and the start token of a test with writes, is granted
+only while every enabled lane's ``tx_room`` is high and at most three such
+tokens were granted in the six cycles before (section 3.5). From
+``WRITE_LEAD`` 14 up the eight-token lead alone sets the rate: a group of
+eight WRITEs takes ``WRITE_LEAD`` + 5 cycles at best, and one cycle more
 when its first WRITE, freed by the lead, waits for the next ``ca_ready``.
-Below 14, ``tx_room`` also holds write tokens back, by an amount that depends
-on the phase of each lane's ``clk_wd`` against ``clk_core`` and on where the
-PHY slots fall against ``clk_core``. The table gives the sustained WRITE rate
-with ``ca_ready`` in every PHY slot and all eight lanes enabled. The rows for
-16 and 63 follow from the rule above, between eight WRITEs per
-``WRITE_LEAD`` + 6 and per ``WRITE_LEAD`` + 5 cycles of ``clk_core``, and
-hold for every phase of ``ca_ready`` within its slot. The rows for 0 and 4
-are lower bounds only. Above them the rate depends on the phases of the
-``clk_wd`` clocks and of the PHY slots, and for some phases it reaches one
-WRITE in every slot. These two bounds are not derived. They lie below the
-lowest rates that simulation of the RTL at the ports gave over 1,000 random
-draws of those phases, in which no ``clk_wd`` edge met a ``clk_core`` edge.
+Below 14 the TX FIFOs' room sets it. Each word holds its place in the room's
+count from its grant until the core side sees it leave the TX FIFO, so the
+rate falls as the pointer crossings between ``clk_core`` and ``clk_wd`` get
+slower, and it depends on the phase of each lane's ``clk_wd`` against
+``clk_core`` and on where the PHY slots fall.
+
+The table gives the sustained WRITE rate with ``ca_ready`` in every PHY slot
+and all eight lanes enabled. The rows for 16 and 63 follow from the rule
+above, between eight WRITEs per ``WRITE_LEAD`` + 6 and per ``WRITE_LEAD`` + 5
+cycles of ``clk_core``, and hold for every phase of ``ca_ready`` within its
+slot. The rows for 0 and 4 are lower bounds meant for pointer crossings of
+any delay up to the 500 ps that the lane constraints allow. They are not
+derived. They lie below the lowest rates that simulation of the RTL gave
+over random draws of the ``clk_wd`` and PHY slot phases in 1 ps steps:
+647.6 / 644.9 at ``WRITE_LEAD`` 0 / 4 without crossing delays (1,000 draws)
+and 543.9 / 542.8 with both crossings of each TX FIFO delayed by 500 ps
+(200 draws). With the routed lane's delays at the slow corner, 431 ps from
+``clk_core`` to ``clk_wd`` and 204 ps back, the write_cross runs at
+``WRITE_LEAD`` 0 to 3 gave 575.2 to 582.9 over 32 draws. Other delays were
+not simulated.
 
 ==============  ==========================================
 WRITE_LEAD      WRITEs per 1,000 PHY slots
 ==============  ==========================================
-0               at least 702
-4               at least 648
+0               at least 530
+4               at least 530
 16              490 to 515
 63              156 to 159
 ==============  ==========================================
-
-The rows for 0 and 4 hold for the RTL with no delay on the TX FIFO's pointer
-crossings. The routed lane's pointer crossings take up to 431 ps from
-``clk_core`` to ``clk_wd`` and 204 ps back at the slow corner, each with the
-capturing flop's setup time, which lowers
-the rate at ``WRITE_LEAD`` 4 to about 651. At ``WRITE_LEAD`` 0 to 2 those
-delays let write tokens overfill the TX FIFO, which drops them and sets
-``STATUS.TX_DROP``. Until the design is corrected, a write test must use a
-``WRITE_LEAD`` of at least 4.
 
 When a read token and a write token are due on ``bc_*`` in one cycle, the read
 token goes first and the write token waits one cycle. Start tokens and
@@ -633,7 +645,8 @@ The following rules complete sections 4.2 to 4.7.
   passed are sent one per cycle, so they can arrive later than
   ``READ_DELAY + 6`` cycles after their READs.
 * Write tokens run at most eight ahead of the WRITEs taken by the CA slice,
-  and none is sent while the test is halted.
+  and none is sent while the test is halted. A write token, and the start
+  token of a test with writes, waits for the TX FIFOs' room (section 3.5).
 * ``TEST_CTRL.OP`` 3 acts as 1. OP, ADDR_MODE, SET, ``TEST_COUNT`` and
   ``TEST_ADDR`` are latched when a test starts. LOG, LOOP, ``READ_DELAY``,
   ``WRITE_LEAD``, ``LANE_EN``, ``STOP_EN`` and ``SWEEP_DRAIN`` act at once.
@@ -669,9 +682,10 @@ The following rules complete sections 4.2 to 4.7.
 * ``rx_clk`` and ``clk_wd`` run at 1.0 GHz within 0.2%: each ``rx_clk`` at its
   own period between 998 and 1,002 ps, and the eight ``clk_wd`` at one common
   period in that range, at any phase against ``clk_core`` (0.7407 ns) and each
-  other. The design is timed at 1,000 ps. The margin of ``tx_room`` relies on
-  the TX FIFO draining one word per nanosecond, so a slower ``clk_wd`` can
-  fill the FIFO and drop write tokens.
+  other. The design is timed at 1,000 ps. A slower ``clk_wd`` lowers the
+  WRITE rate at small ``WRITE_LEAD`` but drops no write token, since the TX
+  FIFOs' room counts the words read as the core side sees them (section
+  3.5).
 * The PHY keeps ``rx_clk`` and ``clk_wd`` running for at least 8 cycles while
   their resets are low, and without a break after them.
 * The PHY slice holds each word launched with ``tx_valid`` until the write

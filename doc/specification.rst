@@ -194,9 +194,9 @@ hold slack at FF                      about 300 ps   positive
 -----------------------
 
 The RX FIFO can't stall its writer, and nothing after it can hold a word. A
-word written at time 0 is visible to the core within three core cycles
-(2.2 ns) and is read in the next one, so it leaves before its slot is rewritten
-at 4 ns. The pointers count to 16, so a write pointer that runs more than four
+word written at time 0 is visible to the core within the pointer crossing
+(at most 500 ps) and three core cycles (2.2 ns), and is read in the next
+one, so it leaves by 3.5 ns, before its slot is rewritten at 4 ns. The pointers count to 16, so a write pointer that runs more than four
 entries ahead is seen as an overrun.
 
 The FIFO also writes an entry in each of the three ``rx_clk`` cycles after the
@@ -226,6 +226,55 @@ word until the write latency after its WRITE. The TX side launches on the
 rising edge of ``clk_wd``. ``tx_fclk`` is ``clk_wd`` inverted by an output
 multiplexer on the same clock branch as the launch flops, so its rising edge
 falls in the middle of the data.
+
+The TX FIFO holds eight words, and nothing holds a token once the top has
+granted it, so the top grants a write or start token only when every enabled
+lane has an entry for its word, whatever the pointer crossings take. The
+count is split where the lane's knowledge ends. A lane counts the words that
+it knows of: the entries in use as its writer sees them (write pointer less
+the synchronized read pointer), the word at push and the token at
+push_next, one cycle before its push. Its ``tx_room`` is high while these
+are at most four and the FIFO is open (``TX_ROOM_WORDS`` in ``pce_pkg``). A
+token granted in cycle ``g`` is every lane's push_next in cycle ``g + 4``
+(three cycles to ``bc_*`` and the lane's decode register) and is pushed in
+cycle ``g + 5``. The grant in cycle ``g`` sees ``tx_room`` through the relay
+above the lane and ``room_ok`` in ``ca_gen``, so as the lane set it at edge
+``g - 2`` from its count in cycle ``g - 3``, which holds every token granted
+up to cycle ``g - 7`` whose word the writer has not yet seen leave.
+``ca_gen`` counts the write and start tokens granted in the six cycles
+``g - 6`` to ``g - 1`` (``TX_ROOM_WINDOW``) and grants only while they are
+at most three.
+
+The worst-case fill follows. When the word of the token granted in cycle
+``g`` is pushed, the entries in use as the writer sees them hold words of
+earlier tokens only. Those granted up to ``g - 7`` and not yet seen to leave
+were at most four in cycle ``g - 3``, and later reads only lower that
+number. Those granted from ``g - 6`` to ``g - 1`` are at most three. So at
+most seven entries are in use and the word takes the eighth: the FIFO can
+be full after a push but never refuses one. The margin is none in entries
+and unbounded in time, because the bound uses no delay, phase or period:
+slower pointer crossings, any ``clk_wd`` phase or period and any PHY slot
+phase only make the writer see its reads later, which lowers the WRITE rate
+(interface specification, section 4.3) and not the bound. The bound rests on
+two latencies of the RTL, four cycles from a grant to push_next, which the
+top bench checks for every token in its write_cross runs, and two registers
+from ``tx_room`` to the grant in ``pce_stop_reduce``. A lane that
+``LANE_EN`` leaves out is not waited for and can fill its FIFO.
+
+The price is rate. A word holds one of the seven places from its grant
+until the top sees that the writer has seen it leave, so the WRITE rate at
+small ``WRITE_LEAD`` is at most seven words per that loop. At the worst
+``clk_wd`` phase and the 500 ps bound the loop takes 12.2 ns: eight cycles
+from the edge that sets ``tx_room`` to the write pointer's change, 500 ps,
+three ``clk_wd`` edges to the read pointer's change, 500 ps and three
+``clk_core`` edges back to ``tx_room``. With this pipeline no flow control
+that never refuses a word can keep 702 WRITEs per 1,000 slots there: even a
+count of all eight entries per lane at the top would allow at most eight
+words per 12.2 ns, 658 per 1,000 slots.
+
+The other crossings between the lane's clocks carry no flow control. The RX
+FIFO can't stall its writer (section 3.3), and the FIFOs' reset handshakes
+and ``tx_rst_n`` carry no word.
 
 The data-to-``tx_fclk`` skew at the lane edge is timed against the falling
 edge of ``tx_fclk`` with a multicycle of 0 for setup and -1 for hold, in a

@@ -79,3 +79,7 @@ write-rate-1,2026-12-23,02b741f,top,bench,,,,,,,,,"make -j5 write-rate, 1,000 dr
 signoff-lane-15,2026-12-23,43c8b1e,lane,signoff,43037,7709.7,61.4,19.3,0.0,3.1,0,0,"make signoff from a clean clone after the top bench's clock fix (19:51 to 21:19, exits 0), SIGNOFF PASS, 27 passed; every figure equal to signoff-lane-14"
 signoff-top-13,2026-12-23,43c8b1e,top,signoff,52648,7936.9,,8.9,0.0,2.8,0,0,"same run, SIGNOFF PASS, 29 passed, every own check passes; layout figures equal to signoff-top-12; bench at the exact 0.7407 ns clock: stop_cycles 7 (was 6, goal at most 7), power 345.93 mW (was 345.99)"
 write-rate-delay-1,2026-12-23,4d59b9a,lane,bench,,,,,,,,,"write_rate on a scratch TX FIFO with pointer crossing delays (0.43 / 0.19 ns from the routed lane at SS): write tokens dropped (TX_DROP) at WRITE_LEAD 0 to 2 in 6 of 6 draws, none at 3 and 4 in 24; at 0.50 / 0.25 drops at 3 in 19 of 24, none at 4; open defect"
+write-cross-old-1,2026-12-25,2a2bc15,top,bench,,,,,,,,,"write_cross (bench of 6dcc118) on the RTL of 2a2bc15 with tb/pce_tb_cross.sv, draws 1 and 2: BENCH FAIL in each; 8,560 / 8,236 CHECK FAIL lines at 500/500 ps, 5,688 / 5,748 at 431/204 ps, write words out of place on tx_data (runs/write-rate.rst section 6)"
+write-cross-1,2026-12-25,dab86c5,top,bench,,,,,,,,,"make -j 3 write-cross CROSS_SETS=32, 96 draws all pass, no word dropped; most entries in use 5 / 5 / 6 of 8 and WRITE rate 655.0-757.1 / 575.2-582.9 / 546.7-566.0 at crossings 0/0, 431/204, 500/500 ps (runs/write_cross.csv)"
+write-rate-2,2026-12-25,dab86c5,top,bench,,,,,,,,,"make -j 3 write-rate, 1,000 draws without crossing delays, all pass; lowest 647.6 / 644.9 / 514.3 / 158.8 at WRITE_LEAD 0 / 4 / 16 / 63 (runs/write_rate.csv)"
+write-rate-500-1,2026-12-25,dab86c5,top,bench,,,,,,,,,"make -j 3 write-rate RATE_SETS=200 RATE_CROSS=500_500, 200 draws all pass; lowest 543.9 / 542.8 / 509.2 / 158.8 at WRITE_LEAD 0 / 4 / 16 / 63; at most 6 of 8 TX FIFO entries in use (runs/write_rate_500.csv)"

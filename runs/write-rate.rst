@@ -146,9 +146,9 @@ run ahead of the WRITEs by less than the time that their words spend
 between the token and the FIFO's reader, so the eight-token lead does not
 bound the FIFO's fill, and ``tx_room`` reacts too late once the crossings
 take a few hundred picoseconds. The comment on the lead in ``pce_ca_gen``
-assumes that the lead cannot fill the FIFO. Interface section 4.3 now says
+assumes that the lead cannot fill the FIFO. Interface section 4.3 then said
 that a write test must use a ``WRITE_LEAD`` of at least 4 until the design
-is corrected, and that the table's rows for 0 and 4 hold for the RTL only.
+was corrected, and that the table's rows for 0 and 4 held for the RTL only.
 Candidate corrections are a tighter bound on the pointer crossings, a
 ``tx_room`` that counts the write tokens still on their way to the FIFO, or
 a floor on the lead that the CA generator applies. Each needs a new layout
@@ -166,12 +166,109 @@ about one period each way and well beyond the routed lane's, the model
 dropped write tokens at ``WRITE_LEAD`` 4 as well. The rule of at least 4
 therefore rests on the delays of this table, up to 0.60 / 0.30 ns.
 
-6. Open
+6. Repair: every word counted
+=============================
+
+Commit 6dcc118 replaces the TX FIFO's flow control, and dab86c5 adds the
+make targets. The derivation of the fill is in the specification, section
+3.4, and the rule in interface section 3.5. In short: a lane's ``tx_room`` is
+high while the words that it knows of (entries in use as its writer sees
+them, the word at push, the token at push_next) are at most four, and
+``ca_gen`` grants a write or start token only while it granted at most three
+in the six cycles that the lane's count does not yet hold. A push then finds
+at most seven entries in use, whatever the crossings take.
+
+Two forms were simulated on scratch copies before this one, on draw 1 of
+the write_rate run without crossing delays. Neither is committed.
+
+=====================================================  ====================================
+Form                                                   write_rate, draw 1 (WRITE_LEAD 0 / 4 / 16 / 63)
+=====================================================  ====================================
+each lane's ``tx_room`` leave for the one token six     520.8 / 517.3 / 491.8 / 158.8
+cycles later, counting its own leaves for six cycles
+count split, lane at most 3, top at most 4 in six       544.2 / 543.0 / 497.3 / 158.8
+count split, lane at most 4, top at most 3 in six       711.4 / 711.9 / 514.3 / 158.8
+count split, lane at most 5, top at most 2 in six       583.3 / 581.8 / 514.3 / 158.8
+=====================================================  ====================================
+
+In the first form no word was lost either, but a lane's unused leave stays
+counted for six cycles, and the eight lanes, whose reads come back at
+different ``clk_wd`` phases, rarely give leave in the same cycle. The split
+count with four words in the lane was kept.
+
+The runs of the repair, each a target of the Makefile:
+
+- write-cross-old-1: the new write_cross run on the RTL of 2a2bc15, with
+  ``tb/pce_tb_cross.sv`` only (that RTL has no push_next), draws 1 and 2.
+  At 500 / 500 ps 8,560 and 8,236 ``CHECK FAIL`` lines, at 431 / 204 ps
+  5,688 and 5,748, the first at 178.8 ns and 186.8 ns: write words out of
+  place on ``tx_data`` (for example lane 7, address 0x340020, the word of
+  the next access). The bench fails in each.
+- write-cross-1: ``make -j 3 write-cross CROSS_SETS=32`` at dab86c5, 96
+  draws, all pass (``runs/write_cross.csv``).
+- write-rate-2: ``make -j 3 write-rate`` at dab86c5, 1,000 draws without
+  crossing delays, all pass (``runs/write_rate.csv``).
+- write-rate-500-1: ``make -j 3 write-rate RATE_SETS=200
+  RATE_CROSS=500_500`` at dab86c5, 200 draws, all pass
+  (``runs/write_rate_500.csv``).
+
+===========================  ======  =================  ==================================
+Crossing delays, ps          Draws   Most entries in    WRITEs per 1,000 slots
+(to ``clk_wd`` / back)               use after a push
+===========================  ======  =================  ==================================
+write_cross, 0 / 0           32      5 of 8             655.0 to 757.1 (WRITE_LEAD 0 to 3)
+write_cross, 431 / 204       32      5 of 8             575.2 to 582.9
+write_cross, 500 / 500       32      6 of 8             546.7 to 566.0
+write_rate, 0 / 0            1,000   not recorded       647.6 to 755.7 at 0, 644.9 to 753.5
+                                                        at 4, 514.3 at 16, 158.8 at 63
+write_rate, 500 / 500        200     6 of 8             543.9 to 564.6 at 0, 542.8 to 564.8
+                                                        at 4, 509.2 to 511.4 at 16, 158.8
+                                                        at 63
+===========================  ======  =================  ==================================
+
+The write_rate runs with delays bind ``tb/pce_tb_room.sv`` too. Its token
+timing check passed in every draw, and the fill lines of their logs (read
+with grep, since ``scripts/write_rate.py`` does not read them) give 6 of 8
+entries at most in 1,546 of the 1,600 FIFOs and 5 in the rest, with no
+word dropped. Every token of every write_cross draw was push_next four
+cycles after its grant.
+
+The rows of interface section 4.3 for ``WRITE_LEAD`` 0 and 4 are now at
+least 530, below the lowest of both runs, and the bench holds write_rate to
+them with and without delays. They were 702 and 648. The rows for 16 and
+63 are unchanged. The cases: ``make write-rate-case`` (the lane's room two
+words narrower) gave 438.9 / 439.8 at ``WRITE_LEAD`` 0 / 4 and fails, as it
+must; ``make write-cross-case`` (a top that ignores its window) dropped 6,
+8, 9 and 7 words in lanes 4 to 7 at 500 / 500 ps, and fails, as it must.
+
+The lane bench's TX throughput figure fell from 755 to 699 words per
+1,000 cycles (sign-off figure ``bench_tx_words_per_kcycle``), since its
+write tokens follow ``tx_room`` as the top's do.
+
+A probe of the RX FIFO with the same file (``+cross_rx_ps``, draw 1 of
+write_cross without TX delays): with the RX write pointer 500 ps late,
+lanes 0, 6 and 7 compared no word in any of the four tests (``WORDS`` 0,
+``STATUS`` unknown); at 300 ps every lane passed. At power-up the reader
+stopped following the write pointer before the delayed zero arrived, so its
+read pointer stayed unknown. Only the pointer was delayed, not the hold
+request beside it, so the probe gives the two crossings 500 ps of skew,
+which the constraints allow but the routed lane was not measured to have.
+This is not corrected (section 7).
+
+7. Open
 =======
 
-The bounds for ``WRITE_LEAD`` 0 and 4 are not derived for every phase. They
-rest on 1,000 random draws of the RTL, and a draw of phases that the run
-did not try can give a lower rate (section 5). With the routed lane's
-crossing delays the TX FIFO drops write tokens at ``WRITE_LEAD`` 0 to 2, a
-defect that is not corrected (section 5). The draws keep every PHY clock
-at exactly 1.000 ns and ``ca_ready`` in every slot.
+- The bounds for ``WRITE_LEAD`` 0 and 4 are not derived. They rest on
+  random draws at two crossing delays (0 and 500 ps each way), and a draw
+  of phases that the runs did not try can give a lower rate. The specification
+  (section 3.4) bounds the best any flow control can do with this pipeline
+  and eight entries at the 500 ps bound: 658 at the worst ``clk_wd`` phase,
+  under the 702 of the former row.
+- The former rows of 702 and 648 are not kept. A count of all eight
+  entries per lane at the top, with credits returned on ``tx_room``, would
+  come nearer that bound but changes the meaning of ``tx_room`` and a TX
+  reset's behaviour, and was not built.
+- The RX FIFO's power-up hold with 500 ps of skew between its pointer and
+  request crossings (section 6).
+- The draws keep every PHY clock at exactly 1.000 ns and ``ca_ready`` in
+  every slot.

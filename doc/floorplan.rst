@@ -561,21 +561,22 @@ much drop on VDD and no figure for VSS.
 12. Status
 ==========
 
-The top is signed off. In the release run of commit 2f8f297 (``make
-signoff`` from a clean clone), signoff-top-12 ends SIGNOFF PASS on the
-131.76 by 99.09 um lane of signoff-lane-14, which also passes. The top
-routes with no violation and meets setup by 8.9 ps and hold by 2.8 ps in
-every mode and corner at sign-off, both on the TX window at the PHY
-ports. Static drop is 1.29% on VDD, worst at lane 5, and 1.42% on VSS,
-worst in the clock tree beside the centre SRAMs, and 1.96% and 2.10% with
-the lane's drop added. DRC and LVS pass.
+The top is signed off. In the release run of commit dab86c5 (``make
+signoff`` from a clean clone, release 1.4 on this floorplan),
+signoff-top-14 ends SIGNOFF PASS on the 131.76 by 99.09 um lane of
+signoff-lane-16, which also passes. The top routes with no violation and
+meets setup by 9.0 ps and hold by 2.6 ps in every mode and corner at
+sign-off, both on the TX window at the PHY ports. Static drop is 1.30% on
+VDD, worst at lane 5, and 1.20% on VSS, worst at lane 4, and 1.995% and
+1.912% with the lane's drop added. DRC and LVS pass.
 
 Flat timing with the lanes' netlists meets every functional clock at SS
-and FF (``clk_core`` setup +13.0 ps at SS, hold +5.8 ps at FF) and
-shift-mode hold by 17.7 ps at SS and 5.8 ps at FF. Every lane meets its TX
+and FF (``clk_core`` setup +19.4 ps at SS, hold +6.0 ps at FF) and
+shift-mode hold by 8.1 ps at SS and 4.3 ps at FF. Every lane meets its TX
 and RX budgets at the top's PHY pins (``make phy-skew``), and the top
-report meets every clock tree target: 633.9 ps of ``clk_core`` insertion
-at the lanes' registers against 640 ps, and 38.6 ps of skew over every
-register at SS (section 8 gives the tree of run top-012).
+report meets every clock tree target: 568.6 ps of ``clk_core`` insertion
+at the lanes' registers against 640 ps, and 53.8 ps of skew over every
+register at SS (section 8 gives the tree of run top-012, an earlier
+layout).
 
 Figures that rest on the SRAMs' typical-only views are estimates.

@@ -43,7 +43,7 @@ Every signal pin lies at the die edge. The lane's pins are 0.018 by
 has a buffer, and each PHY port reaches its lane pin through one buffer
 alone (*Kiwano-PCE top floorplan*, section 4). The pin sides are given in
 the following table, with positions in um from the west edge on the routed
-top of signoff-top-12.
+top of signoff-top-14 (unchanged since signoff-top-12).
 
 =====  =====  =====  ============================================  ================================
 Level  Edge   Pins   Signals                                       Position
@@ -90,21 +90,21 @@ Port            Frequency  Source                   Uncertainty (ps),     Enters
 ==============  =========  =======================  ====================  ================
 
 The insertion delays inside the engine are given in the following table
-(``make top-report`` on the layout of signoff-top-12). Arrivals are late
+(``make top-report`` on the layout of signoff-top-14). Arrivals are late
 ones with the 5% derate, and a lane register's arrival includes the lane's
 internal delay from its timing view.
 
 ==============  ==================================  ================  ================  =====
 Clock           Sinks                               SS (ps)           FF (ps)           Limit
 ==============  ==================================  ================  ================  =====
-``clk_core``    8,559 top registers                 528.7 to 640.0    322.4 to 395.5
-``clk_core``    lane registers, latest              633.9             398.0             640
-``clk_core``    skew over every register            38.6              31.8              120
-``clk_core``    skew over the top's registers       38.6              29.2              60
-``clk_wd[N]``   lane registers, latest              144.0             88.3              380
-``rx_clk[N]``   lane registers, latest              301.8             188.8             380
-``scan_clk``    8,559 top registers, shift mode     614.0 to 738.7    381.2 to 463.2
-``scan_clk``    eight lane ``scan_clk`` pins        438.8 to 519.4    266.8 to 325.4
+``clk_core``    8,565 top registers                 450.8 to 557.5    281.5 to 344.7
+``clk_core``    lane registers, latest              568.6             355.4             640
+``clk_core``    skew over every register            53.8              35.4              120
+``clk_core``    skew over the top's registers       42.6              24.7              60
+``clk_wd[N]``   lane registers, latest              151.9             95.4              380
+``rx_clk[N]``   lane registers, latest              319.7             195.8             380
+``scan_clk``    8,565 top registers, shift mode     655.0 to 785.4    403.0 to 480.5
+``scan_clk``    eight lane ``scan_clk`` pins        420.3 to 491.2    250.5 to 309.8
 ==============  ==================================  ================  ================  =====
 
 3.2 clk_core
@@ -114,10 +114,10 @@ The top builds one tree from its ``clk_core`` port to its own registers and
 to the eight lanes' ``clk_core`` pins (*Kiwano-PCE top floorplan*,
 section 8). The 640 ps insertion budget of the specification is counted
 from that port (*Kiwano-PCE specification*, section 5.3), and the engine
-uses 633.9 ps of it at SS. If the chip counts the same limit from its own
-clock root, its tree up to the engine's port can add no more than 6.1 ps at
-SS. The skew over every register of the engine, lanes included, is 38.6 ps
-at SS against the limit of 120 ps.
+uses 568.6 ps of it at SS. If the chip counts the same limit from its own
+clock root, its tree up to the engine's port can add no more than 71.4 ps
+at SS. The skew over every register of the engine, lanes included, is
+53.8 ps at SS against the limit of 120 ps.
 
 The tester link and CA slice budgets count from the mean ``clk_core``
 arrival at the top's registers (section 6). The chip's tree must therefore
@@ -229,7 +229,7 @@ order (*Lane floorplan*, section 2), with ``rx_clk``, ``clk_wd`` and
 ``tx_fclk`` among the control pins between PHY pins 9 and 10. The CA
 slice's 50 ports form a group of their own. The extent of each lane's
 ports is given in the following table (x in um, from the file written from
-the routed top of signoff-top-12).
+the routed top of signoff-top-14, equal to that of signoff-top-12).
 
 =========  =======  ===========  ======================  ===========
 Lane       Channel  ``ca_chan``  Ports                   ``rx_clk``
@@ -288,11 +288,12 @@ inputs by a BUFx8. The PHY outputs are loaded with 10 fF, and the top's
 link, CA and scan outputs with 4 fF. The budgets of the lane's top-facing
 pins are derived in *Lane timing constraints*, section 4.
 
-At the top's ports, sign-off gave the TX window at least 8.9 ps of setup
-slack and 2.8 ps of hold slack at every corner (signoff-top-12), and these
+At the top's ports, sign-off gave the TX window at least 9.0 ps of setup
+slack and 2.6 ps of hold slack at every corner (signoff-top-14), and these
 are the engine's worst setup and hold paths. The worst path between
 registers and ports of the link and CA slice is an input, from
-``ca_ready`` to the CA generator (11.1 ps of setup at SS in the same run).
+``tl_in_valid`` to the link receiver (27.7 ps of setup at SS in the same
+run).
 
 7. Scan
 =======
@@ -302,11 +303,11 @@ chains 64 to 67 hold the top's own registers. Each chain lies in one clock
 domain and shifts on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high.
 ASAP7 scan flops have an inverted output alone, so a chain of odd length
 gives out the complement of what was shifted in. The top adds no inversion
-on the way to or from the lanes: on the layout of signoff-top-12 the scan
+on the way to or from the lanes: on the layout of signoff-top-14 the scan
 simulation of the top shifted every chain at its reported length and polarity, and 2,609
 flops captured their inputs. The chains are given in the following table,
-from the chain reports of the lane of signoff-lane-14 and the top of
-signoff-top-12.
+from the chain reports of the lane of signoff-lane-16 and the top of
+signoff-top-14.
 
 ======================  ============  ======  ========  ===================================
 Chains                  Clock         Flops   Inverted  Note
@@ -315,11 +316,11 @@ Chains                  Clock         Flops   Inverted  Note
 8L+2, 8L+5              ``clk_core``  1,651   yes
 8L+6                    ``rx_clk``    1,632   no        321 falling-edge flops at the head
 8L+7                    ``clk_wd``    345     yes
-64                      ``clk_core``  2,139   yes
-65 to 67                ``clk_core``  2,140   no
+64 to 66                ``clk_core``  2,141   yes
+67                      ``clk_core``  2,142   no
 ======================  ============  ======  ========  ===================================
 
-The 68 chains hold 103,591 flops, and the longest takes 21.4 us to load at
+The 68 chains hold 103,597 flops, and the longest takes 21.4 us to load at
 100 MHz. ``scan_in[k]`` and ``scan_out[k]`` of chain k lie on the north
 edge (section 2). ``scan_mode`` and ``scan_en`` are held at 1 in shift and
 at 0 in functional mode (*Kiwano-PCE specification*, section 2.2), and only
@@ -352,9 +353,9 @@ VSS    30 + 40i      25 + 40j      168
 M8 at a 5.4 um pitch carries the current to the M9 straps, and M7 takes
 it down to the lanes' M6 straps and to the top's rows (*Kiwano-PCE top
 floorplan*, sections 6 and 7). Sign-off's power analysis of the workload
-gave 346.0 mW for the engine, each lane counted with the 25.51 mW of its
-own run (signoff-top-12, signoff-lane-14). At 0.7 V this is 0.49 A on each
-rail, or about 2.8 mA per VDD point and 2.9 mA per VSS point. It rests on the SRAMs' stated powers of 6 and
+gave 347.0 mW for the engine, each lane counted with the 25.67 mW of its
+own run (signoff-top-14, signoff-lane-16). At 0.7 V this is 0.50 A on each
+rail, or about 2.8 mA per VDD point and 3.0 mA per VSS point. It rests on the SRAMs' stated powers of 6 and
 4 mW and is an estimate.
 
 8.2 Static drop
@@ -370,15 +371,14 @@ sign-off analyses the drop.
 ==========================  =====  ======  ======  ===============
 Part                        Share  VDD     VSS     Run
 ==========================  =====  ======  ======  ===============
-Lane                        1%     0.671%  0.679%  signoff-lane-14
-Top                         2%     1.289%  1.420%  signoff-top-12
-Lane and top                3%     1.960%  2.099%
-Left to the chip                   1.040%  0.901%
+Lane                        1%     0.698%  0.708%  signoff-lane-16
+Top                         2%     1.297%  1.204%  signoff-top-14
+Lane and top                3%     1.995%  1.912%
+Left to the chip                   1.005%  1.088%
 ==========================  =====  ======  ======  ===============
 
-On VDD the top's worst drop lies at a lane (lane 5), so the sum is what
-that lane can see. On VSS it lies north of the lanes, in the clock tree
-beside the centre SRAMs, so the VSS sum is pessimistic. The top's
+The top's worst drop lies at a lane on both rails (lane 5 on VDD, lane 4
+on VSS), so each sum is what that lane can see at most. The top's
 figures rest on the SRAMs' stated power and are estimates.
 
 9. Corners and models
@@ -405,31 +405,34 @@ Static drop   0.7 V, workload activity without cell delays,    yes, through the 
 ============  ===============================================  ===================================
 
 ``make flat-timing`` times the top with the eight lanes' own netlists and
-parasitics. On the layout of signoff-top-12 it met every functional clock
-at SS and FF (``clk_core`` setup +13.0 ps at SS, hold +5.8 ps at FF) and
-``scan_clk`` in shift mode (hold +17.7 ps at SS and +5.8 ps at FF). The
+parasitics. On the layout of signoff-top-14 it met every functional clock
+at SS and FF (``clk_core`` setup +19.4 ps at SS, hold +6.0 ps at FF) and
+``scan_clk`` in shift mode (hold +8.1 ps at SS and +4.3 ps at FF). The
 top's own views, which the chip times the engine with, rest on the lane's
 view and the SRAMs' views in the same way.
 
 DRC runs on 529 of the top's 2,645 windows, and LVS traced the metal to the
 cells' pins without extracting devices, because the platform has no LVS
-deck (signoff-top-12). The SRAMs are black boxes in both, and the GDS holds
+deck (signoff-top-14). The SRAMs are black boxes in both, and the GDS holds
 no layout for them.
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views of each level under
-``build/handoff/release-1.3/pce_lane`` and
-``build/handoff/release-1.3/pce_top`` from the flow's own builds of the two
+``build/handoff/release-1.4/pce_lane`` and
+``build/handoff/release-1.4/pce_top`` from the flow's own builds of the two
 levels. ``HANDOFF_RUN_LANE`` and ``HANDOFF_RUN_TOP`` name the sign-off run
 of each layout, and ``HANDOFF_RELEASE`` names the folder only.
 
-Release 1.3 is a new layout of both levels on a new lane outline of 131.76
-by 99.09 um. The lane's pins keep their order, but every pin and every top
-port lies at a new position, the top is 1,150 by 230 um, and it has a 29th
-column of VDD straps. The netlists, placement, routing and views of both
-levels are new. A chip that took an earlier release therefore takes every view of both levels again. The views are listed in
+Release 1.4 is a new layout of both levels on release 1.3's outlines and
+floorplans, after a change of the TX FIFO's flow control (*Kiwano-PCE
+interface*, sections 3.5 and 4.3). The lane is 131.76 by 99.09 um and the
+top 1,150 by 230 um, every lane pin and top port lies where it lay in
+release 1.3, and the top's supply straps are unchanged. The netlists,
+placement, routing and views of both levels are new. A chip that took an
+earlier release therefore takes every view of both levels again; one that
+took a release before 1.3 also moves its PHY and CA slices and its bumps. The views are listed in
 the following table.
 
 ================  ==========================================================
@@ -480,42 +483,43 @@ chip registers at its links (section 3.2), not the two copies against
 each other. In the same orientation, the copies keep one bump grid of
 40 um per rail when their origins lie a whole multiple of 40 um apart in x
 and in y, for example 1,160 um apart side by side. The chip then has 136
-chains of at most 2,140 flops, and the two engines draw an estimated
-692.0 mW.
+chains of at most 2,142 flops, and the two engines draw an estimated
+693.9 mW.
 
 12. Open items
 ==============
 
 ``signoff/pending`` is empty. Both levels end SIGNOFF PASS in the release
-run (signoff-lane-14 and signoff-top-12) and again at commit 43c8b1e
-(signoff-lane-15 and signoff-top-13), and every own check passes. What
-the chip should still know is given in the following table.
+run of commit dab86c5 (signoff-lane-16 and signoff-top-14), and every own
+check passes. What the chip should still know is given in the following
+table.
 
 =================================  ==========================================  ==============================================
 Item                               Figure                                      Note
 =================================  ==========================================  ==============================================
-Top setup margin                   +8.9 ps at func SS in sign-off, TX window   set by the lane's launch skew, which the top
-                                   late side at ``tx_data_0[178]``, and        cannot mend: its PHY port buffers are kept
-                                   +13.0 ps at SS in flat timing, from         from repair. The chip's PHY slice must meet
-                                   ``ca_ready`` to the CA generator            the window as specified.
-Top hold margin                    +2.8 ps at func SS in sign-off, TX window   as above
-                                   early side at ``tx_data_4[288]``, and
-                                   +5.8 ps at FF in flat timing
+Top setup margin                   +9.0 ps at func SS in sign-off, TX window   set by the lane's launch skew, which the top
+                                   late side at ``tx_data_3[210]``, and        cannot mend: its PHY port buffers are kept
+                                   +19.4 ps at SS in flat timing               from repair. The chip's PHY slice must meet
+                                   (``clk_core``)                              the window as specified.
+Top hold margin                    +2.6 ps at func SS in sign-off, TX window   as above
+                                   early side at ``tx_data_5[165]``, and
+                                   +6.0 ps at FF in flat timing
                                    (``clk_core``, broadcast registers)
-``clk_core`` insertion             633.9 ps of the 640 ps budget at the lane   the chip's tree ahead of the engine's port may
-                                   registers at SS (top report)                add 6.1 ps if it counts the budget from its
+``clk_core`` insertion             568.6 ps of the 640 ps budget at the lane   the chip's tree ahead of the engine's port may
+                                   registers at SS (top report)                add 71.4 ps if it counts the budget from its
                                                                                own root (section 3.2)
-Lane margins                       setup +19.3 ps at func SS, TX launch to     sign-off's timing (signoff-lane-14)
-                                   ``tx_data[178]``, and hold +3.1 ps at FF
-                                   in shift mode, TX FIFO to launch register
-Lane utilization                   61.37% of the 12,562 um2 core without fill  1% of cell area (78 um2) left below the 62%
-                                   (signoff-lane-14)                           target for a later change of the lane
+Lane margins                       setup +8.2 ps at func SS, TX FIFO entry to  sign-off's timing (signoff-lane-16)
+                                   launch register ``tx_data[116]``, and hold
+                                   +4.2 ps at FF in shift mode, TX FIFO to
+                                   launch register
+Lane utilization                   60.75% of the 12,562 um2 core without fill  about 157 um2 of cell area left below the 62%
+                                   (signoff-lane-16)                           target for a later change of the lane
 SRAM models                        typical-only views with a 10% derate        every path, power and drop figure that
                                                                                touches an SRAM is an estimate (section 9)
 DRC coverage                       529 of 2,645 top windows, 36 of 140 lane    sign-off draws the windows; other draws were
                                    windows                                     not run
-TX FIFO, small ``WRITE_LEAD``      pointer crossings of up to 431 ps forward   write tokens overfill the TX FIFO at
-                                   and 204 ps back in the routed lane at SS    ``WRITE_LEAD`` 0 to 2 (``STATUS.TX_DROP``);
-                                   (the constraints allow 500 ps)              write tests must use 4 or more until the
-                                                                               design is corrected (interface section 4.3)
+WRITE rate, small ``WRITE_LEAD``   at least 530 WRITEs per 1,000 PHY slots at  the TX FIFOs' flow control counts every word,
+                                   ``WRITE_LEAD`` 0 and 4 (575 to 583 with     so none is lost at any crossing delay, and
+                                   the routed lane's crossing delays); 702     the eight entries bound the rate (interface
+                                   and 648 before release 1.4                  section 4.3, specification section 3.4)
 =================================  ==========================================  ==============================================

@@ -12,88 +12,124 @@ and the top `pce_top` with its 14 SRAMs.
 
 ![Routed top: the eight lanes along the south edge, the SRAMs and the top's logic above them](doc/images/top_routed_small.png)
 
-The routed top, drawn from the layout of release 1.3
+The routed top, drawn from the layout of release 1.4
 (`doc/images/top_routed.png` at 2400 pixels, `doc/images/lane_routed.png`
 for the lane).
 
 ## Status
 
-**Release 1.3 is the signed-off release.** It lays out both levels again
-on a lane outline sized for the RTL of release 1.2, so that the lane meets
-its 62% utilization target (section Release 1.3). The RTL is release 1.2's.
-One `make signoff` from a clean clone of commit 43c8b1e, with `build/`
-empty, ends **SIGNOFF PASS** at `lane` and at `top`, and every one of the
-project's own checks passes. Commit 43c8b1e holds release 1.3's RTL and
-flow (first signed off at 2f8f297, with the same layouts), a top testbench
-whose `clk_core` now runs at exactly 0.7407 ns instead of 740.0 ps, and its
-new write_rate run (`runs/write-rate.rst`). Commits after 43c8b1e change
-the README, records and documents only. Those documents record a defect found after
-the run (section Open items): at `WRITE_LEAD` 0 to 2 the routed lane can
-drop write tokens, and a write test must use 4 or more.
+**Release 1.4 is the signed-off release.** It mends the TX FIFO's flow
+control, which let write words overfill the FIFO at small `WRITE_LEAD` once
+its pointer crossings took time, and lays out both levels again on release
+1.3's outlines (section Release 1.4). One `make signoff` from a clean clone
+of commit dab86c5, with `build/` empty, ends **SIGNOFF PASS** at `lane` and
+at `top`, and every one of the project's own checks passes. Commits after
+dab86c5 change documents, run records, pictures, `tools/README.rst` and
+this README only.
 
-Release 1.2 (commit fbe3dd5, signed off on the earlier outline of 127.44 by
-95.58 um), release 1.0 (commit 2190781) and release 1.1 (its ECO, run at
-commit 8baf983) are superseded; their records are `runs/release-1.2.rst`,
-`runs/release-1.0.rst` and `runs/eco1.rst`.
+Releases 1.3 (commit 43c8b1e), 1.2 (fbe3dd5), 1.0 (2190781) and 1.1 (its
+ECO, run at commit 8baf983) are superseded; their records are
+`runs/release-1.3.rst`, `runs/release-1.2.rst`, `runs/release-1.0.rst` and
+`runs/eco1.rst`.
 
-The table gives the targets against the measured results of release 1.3.
-Every figure comes from the run of commit 43c8b1e: the sign-off runs
-signoff-lane-15 and signoff-top-13 and the own checks of the same
+The table gives the targets against the measured results of release 1.4.
+Every figure comes from the run of commit dab86c5: the sign-off runs
+signoff-lane-16 and signoff-top-14 and the own checks of the same
 `make signoff` (lane skew report, flat timing, top report, PHY skew, Vt
-mix, static drop sum). Figures that rest on the SRAMs' typical-only models
-are estimates.
+mix, static drop sum), except the WRITE rate, which comes from the runs
+named in its row. Figures that rest on the SRAMs' typical-only models are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-15 |
-| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-13 |
-| Lane placed instances | about 34,000 | 43,037 placed, 34,469 synthesized cells | signoff-lane-15 |
-| Lane outline | at most 13,100 um2 | 131.76 x 99.09 um (13,056.1 um2), core 129.6 x 96.93 um (12,562.1 um2) | signoff-lane-15 |
-| Lane utilization, routed cells over core | at most 62% | 61.37% (7,709.7 um2 of cells without fill); 61.7% with taps in the lane skew report | signoff-lane-15 (goals), lane skew report |
-| Lane setup / hold, every mode and corner | 0 ps | +19.3 ps (func SS, TX launch to `tx_data[178]`) / +3.1 ps (shift FF, TX FIFO to launch register) | signoff-lane-15 |
-| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +19.5 / +19.2 ps | lane skew report |
-| TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -25.6 to -7.1 ps | lane skew report |
-| clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 114.8 / 5.7 ps | lane skew report |
-| rx_clk insertion at capture flops (lane) | 260 to 380 ps | 290.8 ps mean, 293.0 latest | lane skew report |
-| RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 5.0 / 24.4 ps | lane skew report |
-| clk_core in the lane: insertion / skew | 250 / 60 ps | 200.4 / 13.4 ps | lane skew report |
-| Gray pointer bit spread | 500 ps | 52.6 ps (TX read pointer) | lane skew report |
-| Lane static drop, VDD / VSS | 1% | 0.67% / 0.68% | signoff-lane-15 |
+| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed, 7 not applicable | signoff-lane-16 |
+| Top verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, 5 not applicable | signoff-top-14 |
+| Lane placed instances | about 34,000 | 42,251 placed, 34,498 synthesized cells | signoff-lane-16 |
+| Lane outline | at most 13,100 um2 | 131.76 x 99.09 um (13,056.1 um2), core 129.6 x 96.93 um (12,562.1 um2) | signoff-lane-16 |
+| Lane utilization, routed cells over core | at most 62% | 60.75% (7,631.1 um2 of cells without fill); 61.1% with taps in the lane skew report | signoff-lane-16 (goals), lane skew report |
+| Lane setup / hold, every mode and corner | 0 ps | +8.2 ps (func SS, TX FIFO entry to launch register `tx_data[116]`) / +4.2 ps (shift FF, TX FIFO to launch register) | signoff-lane-16 |
+| TX window setup / hold at the lane pins, with derates (SS) | 0 ps | +19.1 / +18.7 ps | lane skew report |
+| TX data-to-tx_fclk skew at the lane pins (SS) | within +-60 ps | -24.8 to -8.6 ps | lane skew report |
+| clk_wd insertion at TX launch flops / along the strip | 130 / 10 ps | 122.9 / 3.4 ps | lane skew report |
+| rx_clk insertion at capture flops (lane) | 260 to 380 ps | 307.1 ps mean, 309.4 latest | lane skew report |
+| RX capture-flop skew / pin-to-flop spread (lane) | 60 / under 60 ps | 5.1 / 44.7 ps | lane skew report |
+| clk_core in the lane: insertion / skew | 250 / 60 ps | 205.6 / 13.6 ps | lane skew report |
+| Gray pointer bit spread | 500 ps | 54.0 ps (RX write pointer) | lane skew report |
+| Lane static drop, VDD / VSS | 1% | 0.70% / 0.71% | signoff-lane-16 |
 | Lane M6 tracks left to the top | a third, 516 of 1,548 | 516 | floorplan check |
-| Top own placed instances | about 30,000 | 52,648 placed, including 5,280 PHY port buffers, the clock trees and repair; 30,084 synthesized cells | signoff-top-13 |
-| Top outline / own cell area | at most 270,000 um2 | 1,150 x 230 um (264,500 um2), 7,936.9 um2 without fill, decap and taps | signoff-top-13 |
-| Top setup / hold, every mode and corner | 0 ps | +8.9 ps (func SS, TX window late side at `tx_data_0[178]`) / +2.8 ps (func SS, TX window early side at `tx_data_4[288]`); +19.4 / +5.6 ps at FF | signoff-top-13 |
-| clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 633.9 / 38.6 ps | top report |
+| Top own placed instances | about 30,000 | 51,541 placed, including 5,280 PHY port buffers, the clock trees and repair; 29,446 synthesized cells | signoff-top-14 |
+| Top outline / own cell area | at most 270,000 um2 | 1,150 x 230 um (264,500 um2), 7,782.9 um2 without fill, decap and taps | signoff-top-14 |
+| Top setup / hold, every mode and corner | 0 ps | +9.0 ps (func SS, TX window late side at `tx_data_3[210]`) / +2.6 ps (func SS, TX window early side at `tx_data_5[165]`); +18.2 / +6.1 ps at FF | signoff-top-14 |
+| clk_core insertion at lane registers / skew block-wide (SS) | 640 / 120 ps | 568.6 / 53.8 ps | top report |
 | Channels between lanes | 12 um | 11.664 um | top report |
-| Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -29.6 to -9.6 ps (every lane within 0.1 ps of it) | PHY skew report |
-| Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 23.5 ps (lane 7) / 5.0 ps (every lane) | PHY skew report |
-| Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 325.0 ps / 142.4 ps | PHY skew report |
-| Top static drop, VDD / VSS | 2% | 1.29% / 1.42% (estimate: SRAM power as stated) | signoff-top-13 |
-| Static drop, lane and top added, VDD / VSS | 3% | 1.960% / 2.098% | ir-drop sum of signoff-lane-15 and signoff-top-13 |
-| SLVT share: lane / top's own cells / whole block | 35% | 10.6% / 14.0% / 11.1% | Vt mix |
-| Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +13.0 ps setup (SS), +5.8 ps hold (FF) | flat timing |
-| Flat timing, shift | 0 ps | scan_clk hold +17.7 ps (SS), +5.8 ps (FF) | flat timing |
-| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-15, signoff-top-13, make equivalence |
-| Scan chains shift and capture / reset in four states | all | lane 8 chains, 11,879 scan flops; top 68 chains, 103,591; every control output known after reset | scan-sim, reset-sim |
-| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-15, signoff-top-13 |
-| Stop on first fail | 7 core cycles | 7, an upper bound that counts the RX FIFO crossing | signoff-top-13 (goals) |
-| Bench run time, all runs of one bench | under 40 s | top 19.7 s, lane 1.9 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-13, signoff-lane-15 |
-| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-15, signoff-top-13 |
-| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.1% | signoff-lane-15, signoff-top-13 |
-| Sustained WRITE rate, ca_ready in every slot, eight lanes (interface section 4.3) | at least 702 / 648 at WRITE_LEAD 0 / 4 (RTL); 490 to 515 at 16; 156 to 159 at 63 | RTL: lowest 708.6 / 654.8 / 514.3 / 158.8 over 1,000 draws of phases; with the routed lane's crossing delays, tokens dropped at WRITE_LEAD 0 to 2 (open defect) | write-rate-1, write-rate-delay-1 |
-| Power, workload, TT | none given | lane 25.51 mW; top 345.9 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-15, signoff-top-13 |
+| Per lane at the top's PHY pins, SS: TX data-to-tx_fclk skew | within +-60 ps | -28.8 to -11.3 ps over the eight lanes | PHY skew report |
+| Per lane, SS: RX pin-to-flop spread / capture-flop skew | under 60 / 60 ps | 40.1 ps at most / 5.1 ps (every lane) | PHY skew report |
+| Per lane, SS: rx_clk / clk_wd insertion from the die pin | 380 ps | 341.5 ps / 150.3 ps | PHY skew report |
+| Top static drop, VDD / VSS | 2% | 1.30% / 1.20% (estimate: SRAM power as stated) | signoff-top-14 |
+| Static drop, lane and top added, VDD / VSS | 3% | 1.995% / 1.912% | ir-drop sum of signoff-lane-16 and signoff-top-14 |
+| SLVT share: lane / top's own cells / whole block | 35% | 9.6% / 13.4% / 10.1% | Vt mix |
+| Flat timing, top with eight lanes, func | 0 ps | every clock met at SS and FF; clk_core +19.4 ps setup (SS), +6.0 ps hold (FF) | flat timing |
+| Flat timing, shift | 0 ps | scan_clk hold +8.1 ps (SS), +4.3 ps (FF) | flat timing |
+| Equivalence, final netlist to RTL | proof | proved at both levels (lanes and SRAMs compared at their pins at the top) | signoff-lane-16, signoff-top-14, make equivalence |
+| Scan chains shift and capture / reset in four states | all | lane 8 chains, 11,879 scan flops; top 68 chains, 103,597; every control output known after reset | scan-sim, reset-sim |
+| Words compared per lane per 1000 rx_clk cycles | at least 1000 | 1000 | signoff-lane-16, signoff-top-14 |
+| Stop on first fail | 7 core cycles | 7, an upper bound that counts the RX FIFO crossing | signoff-top-14 (goals) |
+| Bench run time, all runs of one bench | under 40 s | top 16.9 s, lane 2.0 s (the simulator's wall time, with sign-off's ten jobs beside it) | signoff-top-14, signoff-lane-16 |
+| Mutants caught, all / control | 85% / 70% | lane 96.7% / 100%, top 96.7% / 85% | signoff-lane-16, signoff-top-14 |
+| Coverage, lines / branches | 90% / 90% | lane 100% / 99.4%, top 99.7% / 98.3% | signoff-lane-16, signoff-top-14 |
+| No write word lost, TX FIFO pointer crossings up to 500 ps (interface section 3.5) | none lost at any `WRITE_LEAD` | bound derived (specification section 3.4): a push finds at most 7 of 8 entries in use; simulated at `WRITE_LEAD` 0 to 3 with 0, 431 / 204 and 500 / 500 ps: no word lost, at most 6 entries in use | write-cross-1 |
+| Sustained WRITE rate, ca_ready in every slot, eight lanes (interface section 4.3) | rows of interface 4.3: at least 530 at WRITE_LEAD 0 and 4 (702 / 648 before release 1.4, not kept); 490 to 515 at 16; 156 to 159 at 63 | lowest 647.6 / 644.9 / 514.3 / 158.8 without crossing delays (1,000 draws), 543.9 / 542.8 / 509.2 / 158.8 at 500 / 500 ps (200 draws); 575.2 to 582.9 at the routed lane's delays (write_cross, 32 draws) | write-rate-2, write-rate-500-1, write-cross-1 |
+| Power, workload, TT | none given | lane 25.67 mW; top 347.0 mW with the lanes and SRAMs in it (estimate: SRAM power as stated) | signoff-lane-16, signoff-top-14 |
 
 The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the figures
-that `signoff run --record` wrote in the release run. `runs/release-1.3.rst`
-gives the outline's derivation, the layout runs, the flat-timing miss of
-the first top on it and its fix, and the release run with its
-before-and-after table against release 1.2. `doc/top_phy_pins.csv` is the
+that `signoff run --record` wrote in the release run. `runs/write-rate.rst`
+(sections 5 to 7) records the TX FIFO defect, its repair and the runs
+behind the two WRITE rows, and `runs/release-1.3.rst` the outline's
+derivation and the layouts of release 1.3. `doc/top_phy_pins.csv` is the
 PHY pin order that `make top-report` writes from the routed top, and
 `doc/integration.rst` is the integration guide.
 
+## Release 1.4
+
+Release 1.4 mends one defect: at `WRITE_LEAD` 0 to 3 write tokens
+overfilled the TX FIFO once its pointer crossings took the routed lane's
+delays (431 ps to `clk_wd`, 204 ps back at SS) or the constraints' 500 ps,
+and the lane dropped their words. `tx_room` had counted only the entries in
+use, while about seven more tokens were on their way when it fell.
+
+| Item | Release 1.4 |
+|---|---|
+| RTL (commit 6dcc118) | `pce_tx_fifo`: `tx_room` is high while the words that the lane knows of (entries in use as its writer sees them, the word at push, the token one cycle before it) are at most four. `pce_ca_gen`: a write token, and the start token of a test with writes, is granted only while `room_ok` is high and at most three such tokens were granted in the six cycles before. `pce_pkg` holds the three numbers. No port, register or constraint changes. |
+| Bound | a push finds at most seven of the eight entries in use, for any crossing delay, `clk_wd` phase or period and PHY slot phase (specification section 3.4) |
+| Tests (6dcc118, dab86c5) | top bench run write_cross (OP 2 at `WRITE_LEAD` 0 to 3, `ca_ready` in every slot); `tb/pce_tb_cross.sv` delays the pointer crossings, `tb/pce_tb_room.sv` checks that every token is each lane's push_next four cycles after its grant; `make write-cross` with its case, and `make write-rate RATE_CROSS=500_500`; all in CI. The RTL of release 1.3 fails write_cross at 500 / 500 and 431 / 204 ps in every draw tried (write-cross-old-1). |
+| Cost | WRITE rate at `WRITE_LEAD` 0 to 13 lower: rows for 0 and 4 now at least 530, were 702 and 648 (interface section 4.3); the lane bench's TX throughput figure 699 words per 1,000 cycles, was 755 |
+| Layout | both levels laid out again from release 1.3's outlines, floorplans and pin positions (`doc/top_phy_pins.csv` unchanged) |
+| Run | `make signoff NUM_THREADS=4 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean clone of dab86c5, `build/` empty, 22:26 to 23:40; every step passed (its exit status was not captured) |
+| Lane | SIGNOFF PASS (signoff-lane-16); not applicable: frozen, macros, antenna, rebuilt, levels, faults, record |
+| Top | SIGNOFF PASS (signoff-top-14); not applicable: frozen, antenna, rebuilt, faults, record |
+| Own checks | flow gate, scan flush, four-state reset, equivalence (both levels), lane skew, flat timing, top report, PHY skew, Vt mix, static drop sum: all pass |
+| Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top HANDOFF_RELEASE=1.4` after `make signoff`: 50 s, both folders checked (14 and 13 files with their manifests), each manifest naming commit dab86c5 and its run with SIGNOFF PASS, with one path dirty (`runs/signoff.csv`, written by `--record`) |
+
+Against release 1.3 (signoff-lane-15, signoff-top-13), the new layout
+moves: lane setup +19.3 to +8.2 ps and hold +3.1 to +4.2 ps; top setup
++8.9 to +9.0 ps and hold +2.8 to +2.6 ps; flat timing clk_core setup +13.0
+to +19.4 ps; clk_core insertion at the lane registers 633.9 to 568.6 ps;
+lane utilization 61.37 to 60.75%; top synthesized cells 30,084 to 29,446;
+static drop sum 1.960 / 2.098 to 1.995 / 1.912%.
+
+A chip that took release 1.3 takes every view of both levels again (new
+netlists, placement and routing), while the outlines, the lane's pins, the
+top's port positions and its supply straps are unchanged. The list of what
+was not run or is an estimate, under Release 1.3, holds for release 1.4 as
+well (DRC again ran on 36 of the lane's 140 windows and 529 of the top's
+2,645). `runs/release-1.4.rst` records the run with excerpts of the
+sign-off reports.
+
+
 ## Release 1.3
 
-Release 1.3 is a new layout of both levels from release 1.2's RTL, on a
+Release 1.4 keeps release 1.3's outlines and floorplans, described here.
+Release 1.3 was a new layout of both levels from release 1.2's RTL, on a
 lane outline that meets the 62% utilization target. Release 1.2's RTL adds
 1,529 synthesized cells to the lane (a PRBS15 register beside each pin's
 PRBS31 register in both pattern generators, and the `EDC_FAIL_WORDS`
@@ -117,13 +153,13 @@ utilization (routed cells over core), and the top's die area at most
 | Hand-off | `make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top HANDOFF_RELEASE=1.3` after `make signoff`: 39 s, both folders checked (14 and 13 files with their manifests), each manifest naming its commit and run with SIGNOFF PASS; at 43c8b1e 51 s, with one path dirty (`runs/signoff.csv`, written by `--record`) |
 
 `make handoff` writes one folder per level under
-`build/handoff/release-1.3/`, each with a `manifest.txt` that names the
-commit, the sign-off run with its verdict, and a SHA-256 checksum of every
-file. Nothing in them is committed. A chip that took an earlier release
-takes every view of both levels again, and moves its PHY and CA slices and
-its bumps: the lane's outline and the position of every lane pin, the
-top's outline, its port positions (`doc/top_phy_pins.csv`) and its VDD
-straps are new.
+`build/handoff/release-N/` (N from `HANDOFF_RELEASE`), each with a
+`manifest.txt` that names the commit, the sign-off run with its verdict,
+and a SHA-256 checksum of every file. Nothing in them is committed. A chip
+that took a release before 1.3 takes every view of both levels again, and
+moves its PHY and CA slices and its bumps: since release 1.3 the lane's
+outline and the position of every lane pin, the top's outline, its port
+positions (`doc/top_phy_pins.csv`) and its VDD straps are new.
 
 | File | `pce_lane` | `pce_top` |
 |---|---|---|
@@ -188,49 +224,58 @@ do not apply to release 1.2, which has no ECO configuration.
 
 ## Open items
 
-- Defect, not corrected: at `WRITE_LEAD` 0 to 2 write tokens overfill the
-  TX FIFO once its pointer crossings take the routed lane's slow-corner
-  delays (431 ps forward, 204 ps back, within the constraints' 500 ps), and
-  the lane drops them with `STATUS.TX_DROP` (run write-rate-delay-1 on a
-  delayed copy of the TX FIFO, `runs/write-rate.rst` section 5). The RTL
-  bench, which has no crossing delay, does not show it. Interface section
-  4.3 tells a write test to use a `WRITE_LEAD` of at least 4 until the
-  design is corrected (no loss at 4 was seen up to 0.60 / 0.30 ns of
-  crossing delay; a model with a whole extra synchronizer cycle each way
-  dropped tokens at 4 too), which needs an RTL or constraint change and a new
-  layout and sign-off.
-- Thin margins: +2.8 ps of hold at the top on the TX window's early side
-  at `tx_data_4[288]` (func SS), set by the lane's launch skew, which the
-  top cannot mend since its PHY port buffers are kept from repair; +3.1 ps
-  of hold in the lane (shift FF); and 633.9 ps of the 640 ps `clk_core`
-  insertion budget at the lane registers (SS), which leaves the chip 6.1 ps
-  of tree ahead of the engine's port if it counts the budget from its own
-  root (integration guide, section 3.2). All are positive at every corner.
-- Lane utilization 61.37% against 62%: the outline leaves 78 um2 of cell
-  area (1%) for a later change of the lane.
-- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-15, signoff-top-13). Each is of a class with its reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin counter's clock gate open in every cycle, top 92 the header reloaded while idle, top 100 the vector SRAM write block, top 109 the reset value of lane 5's write generator count).
-- A start token's flush that finds the TX FIFO full outside a TX reset is
-  lost without a status bit. No bench fills the FIFO that far, and the
-  case was not tested.
-- The lower bounds of the WRITE rate at `WRITE_LEAD` 0 and 4 (interface
-  section 4.3) are not derived and hold for the RTL only. They lie 6.6 and
-  6.8 below the lowest rates of 1,000 random draws of the `clk_wd` phases
-  and PHY slot start (write-rate-1, `make write-rate`). A cycle model of
-  the token loop, outside the repository and not reviewed in full, gave
-  645.5 at `WRITE_LEAD` 4 for `clk_wd` edges that meet `clk_core` edges,
-  below the bench's limit of 648; with the routed lane's crossing delays the
-  lowest rate at 4 was 651.2 (0.43 / 0.19 ns) and 632.3 (0.50 / 0.25 ns) over
-  224 draws each, with no write token lost.
-- The stop run's figure is 7 core cycles at the exact clock, which is the
-  limit of 7 (signoff-top-13). The figure counts the RX FIFO crossing and
-  is an upper bound, so the specified latency can be lower.
+- The WRITE rates of interface section 4.3 at `WRITE_LEAD` 0 and 4 are not
+  kept: the rows are now at least 530, where they were 702 and 648. A flow
+  control that never refuses a word can't keep 702 with eight entries and
+  this pipeline at the 500 ps crossing bound and the worst `clk_wd` phase
+  (at most 658, specification section 3.4). This one reaches at most seven
+  words per loop; a count of all eight entries per lane at the top, with
+  credits returned on `tx_room`, would come nearer but changes the meaning
+  of `tx_room` and a TX reset's behaviour, and was not built.
+- The rows for `WRITE_LEAD` 0 and 4 are not derived. They lie 13.9 and
+  12.8 below the lowest rates of 200 random draws with both crossings at
+  500 ps (write-rate-500-1) and 117.6 and 114.9 below 1,000 draws without
+  delays (write-rate-2). A draw of phases that the runs did not try can
+  give a lower rate, and crossing delays other than 0, 431 / 204 and
+  500 / 500 ps were not simulated.
+- Found by a probe of the bench, not corrected: with the RX FIFO's write
+  pointer 500 ps later than its hold request (the constraints allow that
+  skew; the routed lane's was not measured), three lanes of one draw
+  compared no word after power-up, since the reader stopped following the
+  pointer before its zero arrived; at 300 ps all passed
+  (`runs/write-rate.rst` section 6).
+- Thin margins: +2.6 ps of hold at the top on the TX window's early side
+  at `tx_data_5[165]` (func SS), set by the lane's launch skew, which the
+  top cannot mend since its PHY port buffers are kept from repair; +4.2 ps
+  of hold in the lane (shift FF); lane setup +8.2 ps (func SS, TX FIFO
+  entry to launch register). All are positive at every corner. `clk_core`
+  insertion at the lane registers is 568.6 of 640 ps (SS).
+- Lane utilization 60.75% against 62%: the outline leaves about 157 um2 of
+  cell area for a later change of the lane.
+- Mutant survivors: lane 29, top 16, 92, 100 and 109 (signoff-lane-16,
+  signoff-top-14), the same as in release 1.3. Each is of a class with its
+  reason in `runs/function.rst`, section 4 (lane 29 and top 16 a bin
+  counter's clock gate open in every cycle, top 92 the header reloaded while
+  idle, top 100 the vector SRAM write block, top 109 the reset value of lane
+  5's write generator count). Sign-off set aside two of the top's draw (20
+  and 25) and proved one equivalent.
+- A start token of a test with reads only does not wait for `tx_room`, so
+  that such a test runs while a TX side is in reset; its flush, if it found
+  the TX FIFO full outside a TX reset, would be lost without a status bit.
+  No bench fills the FIFO that far before such a test, and the case was
+  not tested.
+- The stop run's figure is 7 core cycles, which is the limit of 7
+  (signoff-top-14). The figure counts the RX FIFO crossing and is an upper
+  bound, so the specified latency can be lower.
 
 ## RTL changes since the freeze
 
 The RTL was frozen at commit cc8cfa8 for release 1.0. Release 1.2 changed
 it for the five defects above and took in release 1.1's register and
 `tx_room` fix (commit dc88a9a, with the reasons in its message). Release
-1.3 changes no RTL.
+1.3 changed no RTL. Release 1.4 changes the TX FIFO's flow control in
+`pce_pkg`, `pce_tx_fifo`, `pce_lane` and `pce_ca_gen` (commit 6dcc118, with
+the reasons in its message).
 
 ## Building
 
@@ -241,18 +286,19 @@ lane's views:
     make flow LEVEL=top      # the top, with the lanes as hardened blocks
     make signoff             # both levels through sign-off and the project's own checks
 
-`make signoff` took 1 hour 7 minutes from an empty `build/` in the release 1.3
-run, and 1 hour 28 minutes at 43c8b1e. After it,
+`make signoff` took 1 hour 14 minutes from an empty `build/` in the release
+1.4 run. After it,
 
-    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.3
+    make handoff HANDOFF_RUN_LANE=lane HANDOFF_RUN_TOP=top   # views of release 1.4
     make image LEVEL=lane                                    # layout pictures into doc/images
     make image LEVEL=top
 
 `build/` holds every product, and nothing in it is committed. The project's
 own checks are `make check-floorplan`, `check-flow`, `skew`, `scan-sim`,
 `reset-sim`, `equivalence`, `flat-timing`, `top-report`, `phy-skew`,
-`vt-mix`, `ir-drop`, `write-rate` and `handoff-check`, each with a `-case` target that
-shows it failing on a faulty input (`handoff-case` for the hand-off).
+`vt-mix`, `ir-drop`, `write-rate`, `write-cross` and `handoff-check`, each
+with a `-case` target that shows it failing on a faulty input
+(`handoff-case` for the hand-off).
 
 ## Tools
 
@@ -267,17 +313,20 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and Python 3 with pytest.
     scripts/ci.sh
 
 It runs the locked-limit comparison, the reference model's tests, the
-top bench's write_rate run on eight draws of phases and its faulty case,
-sign-off's design, bench, coverage and mutant checks at both levels, the
+top bench's write_rate run on eight draws of phases without and with the
+TX FIFO's pointer crossings at 500 ps, its write_cross run on eight draws
+at each of three crossing delays, the faulty case of each, sign-off's design, bench, coverage and mutant checks at both levels, the
 flow at full size through routing at each level, the floorplan and scan
 check, early sign-off of each placed level, the flow result gate of each
 build and the equivalence check of each level, and ends with a line `N
 passed, N failed`. The function checks run side by side beside the flows,
 and each early sign-off beside the later stages of its level, so CI takes
 about as long as the top's function checks. A clean clone of commit
-4d59b9a with an empty HOME ran `.ci/run` in 22 min 16 s and ended `18
-passed, 0 failed` (top function checks 1,320 s), after the run of `make
-signoff` at 43c8b1e; later commits change the README only.
+f44a9c9 with an empty HOME ran `.ci/run` in 19 min 53 s and ended `21
+passed, 0 failed` (top function checks 1,145 s), after the run of `make
+signoff` at dab86c5. The commits after f44a9c9 change run records,
+pictures, the integration guide, the top floorplan's status and this
+README; none of them changes a file that CI builds, runs or compares.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check

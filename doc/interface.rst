@@ -536,8 +536,10 @@ over random draws of the ``clk_wd`` and PHY slot phases in 1 ps steps:
 and 543.9 / 542.8 with both crossings of each TX FIFO delayed by 500 ps
 (200 draws). With the routed lane's delays at the slow corner, 431 ps from
 ``clk_core`` to ``clk_wd`` and 204 ps back, the write_cross runs at
-``WRITE_LEAD`` 0 to 3 gave 575.2 to 582.9 over 32 draws. Other delays were
-not simulated.
+``WRITE_LEAD`` 0 to 3 gave 575.2 to 582.9 over 32 draws. Write_rate at
+250 ps each way (48 draws) gave 572.4 / 571.2 at least, and write_cross at
+five other pairs of delays no rate under 575.2. Other delays were not
+simulated.
 
 ==============  ==========================================
 WRITE_LEAD      WRITEs per 1,000 PHY slots

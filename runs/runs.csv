@@ -85,3 +85,5 @@ write-rate-2,2026-12-25,dab86c5,top,bench,,,,,,,,,"make -j 3 write-rate, 1,000 d
 write-rate-500-1,2026-12-25,dab86c5,top,bench,,,,,,,,,"make -j 3 write-rate RATE_SETS=200 RATE_CROSS=500_500, 200 draws all pass; lowest 543.9 / 542.8 / 509.2 / 158.8 at WRITE_LEAD 0 / 4 / 16 / 63; at most 6 of 8 TX FIFO entries in use (runs/write_rate_500.csv)"
 signoff-lane-16,2026-12-25,dab86c5,lane,signoff,42251,7631.1,60.7,8.2,0.0,4.2,0,0,"make signoff from a clean clone of dab86c5 (22:26 to 23:40), release 1.4 with the TX FIFO flow control; SIGNOFF PASS, 27 passed; setup on a TX FIFO entry to launch register, hold shift FF; bench TX throughput 699 (was 755) (runs/release-1.4.rst)"
 signoff-top-14,2026-12-25,dab86c5,top,signoff,51541,7782.9,,9.0,0.0,2.6,0,0,"same run, SIGNOFF PASS, 29 passed, every own check passes; TX window late / early side at tx_data_3[210] / tx_data_5[165]; clk_core insertion at lane registers 568.6 ps; flat clk_core +19.4 / +6.0 ps; drop sum 1.995 / 1.912%; hand-off 50 s (runs/release-1.4.rst)"
+write-cross-2,2026-12-26,ca4564a,top,bench,,,,,,,,,"make -j 5 write-cross CROSS_SETS=8 at crossings 250/250, 500/0, 0/500, 100/400, 400/100 ps (RTL and bench of dab86c5): 40 draws all pass, at most 5 of 8 entries in use, WRITE rate 575.2 lowest (runs/write_cross_2.csv)"
+write-rate-250-1,2026-12-26,ca4564a,top,bench,,,,,,,,,"make -j 5 write-rate RATE_SETS=48 RATE_CROSS=250_250: 48 draws all pass; lowest 572.4 / 571.2 / 514.3 / 158.8 at WRITE_LEAD 0 / 4 / 16 / 63 (runs/write_rate_250.csv)"

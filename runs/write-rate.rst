@@ -211,6 +211,11 @@ The runs of the repair, each a target of the Makefile:
 - write-rate-500-1: ``make -j 3 write-rate RATE_SETS=200
   RATE_CROSS=500_500`` at dab86c5, 200 draws, all pass
   (``runs/write_rate_500.csv``).
+- write-cross-2: ``make -j 5 write-cross CROSS_SETS=8 CROSS_DELAYS="250_250
+  500_0 0_500 100_400 400_100"`` at ca4564a (the RTL and bench of dab86c5),
+  40 draws, all pass (``runs/write_cross_2.csv``).
+- write-rate-250-1: ``make -j 5 write-rate RATE_SETS=48 RATE_CROSS=250_250``
+  at ca4564a, 48 draws, all pass (``runs/write_rate_250.csv``).
 
 ===========================  ======  =================  ==================================
 Crossing delays, ps          Draws   Most entries in    WRITEs per 1,000 slots
@@ -224,17 +229,24 @@ write_rate, 0 / 0            1,000   not recorded       647.6 to 755.7 at 0, 644
 write_rate, 500 / 500        200     6 of 8             543.9 to 564.6 at 0, 542.8 to 564.8
                                                         at 4, 509.2 to 511.4 at 16, 158.8
                                                         at 63
+write_cross, 250 / 250       8       5 of 8             575.2 to 619.7
+write_cross, 500 / 0         8       5 of 8             575.2 to 627.0
+write_cross, 0 / 500         8       5 of 8             575.2 to 605.5
+write_cross, 100 / 400       8       5 of 8             575.2 to 583.5
+write_cross, 400 / 100       8       5 of 8             575.2 to 583.5
+write_rate, 250 / 250        48      5 of 8             572.4 to 576.1 at 0, 571.2 to 577.4
+                                                        at 4, 514.3 at 16, 158.8 at 63
 ===========================  ======  =================  ==================================
 
 The write_rate runs with delays bind ``tb/pce_tb_room.sv`` too. Its token
 timing check passed in every draw, and the fill lines of their logs (read
-with grep, since ``scripts/write_rate.py`` does not read them) give 6 of 8
-entries at most in 1,546 of the 1,600 FIFOs and 5 in the rest, with no
-word dropped. Every token of every write_cross draw was push_next four
+with grep, since ``scripts/write_rate.py`` does not read them) give, at
+500 / 500 ps, 6 of 8 entries at most in 1,546 of the 1,600 FIFOs and 5 in
+the rest, and at 250 / 250 ps 5 in each of the 384, with no word dropped. Every token of every write_cross draw was push_next four
 cycles after its grant.
 
 The rows of interface section 4.3 for ``WRITE_LEAD`` 0 and 4 are now at
-least 530, below the lowest of both runs, and the bench holds write_rate to
+least 530, below the lowest of every run, and the bench holds write_rate to
 them with and without delays. They were 702 and 648. The rows for 16 and
 63 are unchanged. The cases: ``make write-rate-case`` (the lane's room two
 words narrower) gave 438.9 / 439.8 at ``WRITE_LEAD`` 0 / 4 and fails, as it
@@ -259,8 +271,9 @@ This is not corrected (section 7).
 =======
 
 - The bounds for ``WRITE_LEAD`` 0 and 4 are not derived. They rest on
-  random draws at two crossing delays (0 and 500 ps each way), and a draw
-  of phases that the runs did not try can give a lower rate. The specification
+  random draws of write_rate at three crossing delays (0, 250 and 500 ps
+  each way) and of write_cross at eight, and a draw of phases or a delay
+  that the runs did not try can give a lower rate. The specification
   (section 3.4) bounds the best any flow control can do with this pipeline
   and eight entries at the 500 ps bound: 658 at the worst ``clk_wd`` phase,
   under the 702 of the former row.

@@ -236,8 +236,9 @@ do not apply to release 1.2, which has no ECO configuration.
   12.8 below the lowest rates of 200 random draws with both crossings at
   500 ps (write-rate-500-1) and 117.6 and 114.9 below 1,000 draws without
   delays (write-rate-2). A draw of phases that the runs did not try can
-  give a lower rate, and crossing delays other than 0, 431 / 204 and
-  500 / 500 ps were not simulated.
+  give a lower rate. Write_rate ran at 0, 250 and 500 ps each way and
+  write_cross at eight pairs of delays (write-rate-250-1, write-cross-2);
+  other delays were not simulated.
 - Found by a probe of the bench, not corrected: with the RX FIFO's write
   pointer 500 ps later than its hold request (the constraints allow that
   skew; the routed lane's was not measured), three lanes of one draw

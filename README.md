@@ -326,8 +326,9 @@ about as long as the top's function checks. A clean clone of commit
 f44a9c9 with an empty HOME ran `.ci/run` in 19 min 53 s and ended `21
 passed, 0 failed` (top function checks 1,145 s), after the run of `make
 signoff` at dab86c5. The commits after f44a9c9 change run records,
-pictures, the integration guide, the top floorplan's status and this
-README; none of them changes a file that CI builds, runs or compares.
+pictures, the interface specification's WRITE rate text, the integration
+guide, the top floorplan's status and this README; none of them changes a
+file that CI builds, runs or compares.
 
 The sign-off checks of function run with address randomization off
 (`setarch -R`). With it on, the RTL reader inside sign-off's mutant check
